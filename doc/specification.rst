@@ -1,0 +1,180 @@
+Quiraing-ECU specification
+==========================
+
+Quiraing-ECU conceals a lost frame of a 720x576 4:2:0 decoder. When the decoder declares a frame lost, the block rebuilds it from the motion field of the previous frame and from the two pictures decoded before it. The block is one flat IHP SG13G2 design with a 115 MHz core clock and a 100 MHz register clock.
+
+This document fixes the function bit for bit, the units and their interfaces, the memories, the clocks and the floorplan. The ports and registers are specified in the interface specification (Quiraing-ECU interface specification).
+
+Frame function
+--------------
+
+Geometry
+~~~~~~~~
+
+A picture is 720 pixels wide and ``4 * HEIGHT`` lines tall, where HEIGHT is the register value in block rows (1 to 144). A block is 4x4 luma pixels, so a block row holds 180 blocks and a frame holds ``180 * HEIGHT`` blocks, 25,920 at full height. Block (bx, by) covers luma pixels ``4*bx .. 4*bx+3`` and lines ``4*by .. 4*by+3``, and its chroma is the 2x2 Cb and 2x2 Cr samples at chroma column ``2*bx .. 2*bx+1`` and chroma line ``2*by .. 2*by+1``.
+
+Pictures are NV12. The luma sample (x, y) is the byte at ``Y_BASE + y * STRIDE + x``. The chroma plane has ``2 * HEIGHT`` lines of 360 pairs, and the pair (cx, cy) is the bytes at ``C_BASE + cy * STRIDE + 2*cx`` (Cb) and ``+ 1`` (Cr). All three pictures (previous, before, output) share STRIDE.
+
+Motion vectors
+~~~~~~~~~~~~~~
+
+The motion field of the previous frame holds one 32-bit word for each block in raster order at ``VEC_BASE + 4 * (180*by + bx)``. Bits 15:0 are the horizontal component and bits 31:16 the vertical one, both signed, in quarter pixels. A vector v states that the content of the block moves by v from one frame to the next. The lost frame therefore shows the block at its position plus v, the previous picture holds it at minus v from there, and the picture before at minus 2v.
+
+Before use, every vector is limited:
+
+* the vertical component is clipped to the range -128 to 128 (32 lines),
+* the horizontal component is clamped to the 13-bit range -4096 to 4095. A horizontal motion of 1,024 pixels or more moves the whole block off the picture either way, so the clamp changes no output.
+
+Projection
+~~~~~~~~~~
+
+Blocks are projected in raster order, one vector at a time. For block (bx, by) with the limited vector (vx, vy), the target position in quarter pixels is ``X = 16*bx + vx`` and ``Y = 16*by + vy``. The target covers the cells of a 4x4-pixel grid that starts at cell ``(X >> 4, Y >> 4)`` (arithmetic shift), with the fractions ``fx = X & 15`` and ``fy = Y & 15``. The four candidate cells and their weights are:
+
+======================== =========================
+cell                     weight
+======================== =========================
+(cx0, cy0)               (16 - fx) * (16 - fy)
+(cx0 + 1, cy0)           fx * (16 - fy)
+(cx0, cy0 + 1)           (16 - fx) * fy
+(cx0 + 1, cy0 + 1)       fx * fy
+======================== =========================
+
+The weights add up to 256. A candidate with weight 0, or a cell outside columns 0 to 179 or rows 0 to HEIGHT-1, is dropped. Each remaining cell is compared with the entry that the cell holds. The new vector wins when the cell holds no valid entry or when the new weight is greater than the stored weight. The winner's vector and weight are stored with the valid flag. On equal weights the stored entry stays, so the earlier block in raster order keeps the cell.
+
+The revision with the functional change (the ECO revision) adds one rule: on equal weights, a new vector that is not zero replaces a stored vector that is zero. A vector is zero when both limited components are zero.
+
+Hole filling
+~~~~~~~~~~~~
+
+After projection, every cell of the lost frame gets a vector:
+
+* a valid cell keeps its projected vector,
+* an empty cell takes the component-wise median of the valid projected vectors among its eight neighbours. Neighbours outside the picture, empty neighbours and filled values are not used.
+
+For n valid neighbours, each component is sorted in ascending order and the element at index ``(n - 1) >> 1`` (counting from 0) is taken. For an odd count this is the median, and for an even count the lower of the two middle values. With no valid neighbour the cell takes the zero vector, so the block is predicted from the co-located pixels.
+
+Compensation
+~~~~~~~~~~~~
+
+Each block of the lost frame is predicted from the previous picture at minus its vector and from the picture before at minus twice its vector. For luma pixel (x, y) and vector (vx, vy):
+
+* the previous picture is sampled at ``qx = 4*x - vx``, ``qy = 4*y - vy`` (quarter pixels),
+* the picture before is sampled at ``qx = 4*x - 2*vx``, ``qy = 4*y - 2*vy``.
+
+For chroma sample (cx, cy), of either Cb or Cr, the positions are in eighth pixels: ``qx = 8*cx - vx`` and ``qy = 8*cy - vy`` for the previous picture, and ``8*cx - 2*vx`` and ``8*cy - 2*vy`` for the picture before.
+
+A sample at (qx, qy) with the scale s (4 for luma, 8 for chroma) is bilinear:
+
+* ``ix = qx >> log2(s)`` and ``fx = qx & (s - 1)``, and likewise iy and fy,
+* A, B, C and D are the samples at (ix, iy), (ix+1, iy), (ix, iy+1) and (ix+1, iy+1), each coordinate clamped to the plane (columns 0 to 719 or 0 to 359, lines 0 to ``4*HEIGHT - 1`` or ``2*HEIGHT - 1``),
+* ``P = ((s-fx)*(s-fy)*A + fx*(s-fy)*B + (s-fx)*fy*C + fx*fy*D + s*s/2) >> (2*log2(s))``.
+
+The output sample is ``(P_previous + P_before + 1) >> 1``.
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+#. The decoder raises start. The block fetches the committed configuration, checks it and starts the frame, or refuses it.
+#. The vector reader reads the motion field, the projector projects it into the band, the hole filler fills and releases each cell row once it is final, and the compensator predicts the blocks in raster order. The pixel writer writes them.
+#. When the last write response has arrived, the block raises done and updates its status.
+
+Units
+-----
+
+===================== ====================================================== ============================
+unit                  function                                               memories
+===================== ====================================================== ============================
+quiraing_ecu          top level, wiring, unit clock gates
+frame_ctrl            start and done, configuration fetch and check, status
+vec_reader            vector port master, vector FIFO
+projector             target and weights, band clearing, one loop per bank   8 band banks, 2P 512x32
+hole_filler           band row scan, 3x3 median, band row clearing            2 line buffers, 2P 256x32
+compensator           tag lookup and fills, read schedule, LANES lanes        4 cache SRAMs, 1P 512x64
+ref_port              reference port master shared by both caches
+pix_writer            16x4 tile gathering, pixel write port master
+ahb_regs              AHB-Lite slave and register file on clk_fabric
+crossings             configuration and status handshakes between clocks
+sram_2p_512x32        band bank wrapper
+sram_2p_256x32        line buffer wrapper
+sram_1p_512x64        cache SRAM wrapper
+clock_gate            integrated clock gate wrapper (sg13g2_slgcp_1)
+sync_cell             two-stage synchronizer
+reset_sync            reset synchronizer with scan bypass
+===================== ====================================================== ============================
+
+All units run on clk_core except ahb_regs and the fabric half of crossings. The vector reader, projector, hole filler, compensator, reference port and pixel writer each run on a gated branch of clk_core, enabled by frame_ctrl from one cycle before frame_start until done. The projector's branch also runs while the band is being cleared.
+
+Every port of the block is registered at the boundary. No input reaches an output through logic alone, and every input channel with a ready signal has a skid buffer, so that its ready output comes from a register.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every stream below is a valid/ready pair unless stated otherwise. A transfer happens in a cycle in which both are high. frame_start is a one-cycle pulse, and the frame configuration (bases in 64-byte units, STRIDE in 64-byte units, HEIGHT) is stable from one cycle before it until done.
+
+vec_reader to projector
+  ``vec_word[31:0]`` carries one motion-field word per transfer, in raster order.
+
+projector to hole_filler
+  ``rows_done`` counts the block rows whose band writes have all completed, from 0 at frame_start.
+
+hole_filler to projector
+  ``rows_read`` counts the cell rows that the filler has read and cleared, from 0 at frame_start. The projector starts block row b only when ``b <= rows_read + 13``, because block row b writes cell rows up to b+8, and that row shares its band slot with row b-14.
+
+band slots
+  The filler asks for a band slot with ``slot_req``, ``slot_half`` (the cell row's parity) and ``slot_addr`` (the bank address). ``slot_gnt`` is high in the cycle in which the projector takes the request. The projector then leaves its own vector out of that pipeline slot, reads the four banks of the half at the end of that cycle (edge 0), returns their words in the second cycle after the grant with ``slot_rvalid`` (``slot_rdata`` bits 32k+31 to 32k hold bank ``4*slot_half + k``, the cell with ``x mod 4 = k``), and writes the empty word to the same address at edge 2. The filler holds a request until it is granted.
+
+hole_filler to compensator
+  ``fv_vx[12:0]`` and ``fv_vy[8:0]`` carry the final vector of each block, in raster order.
+
+compensator to ref_port
+  ``fill_req_line`` carries the 64-byte line address (bits 31:6 of the byte address) for cache 0 (previous picture, bits 25:0) and cache 1 (picture before, bits 51:26), each with its own valid/ready pair. ref_port returns each line as four 128-bit beats on ``fill_beat_data`` with ``fill_beat_id``, in request order for each cache. A beat transfers when ``fill_beat_valid`` and ``fill_beat_ready[fill_beat_id]`` are both high. ``fill_beat_ready`` comes from registers.
+
+compensator to pix_writer
+  Each block is sent as ``ceil(24 / LANES)`` beats with ``px_valid``, and ``px_first`` marks the first beat of a block. There is no ready signal. Beat k carries samples ``LANES*k`` to ``LANES*k + LANES - 1`` in ``px_data``, sample i in bits ``8*i+7 .. 8*i`` of the beat. Samples 0 to 15 are luma in raster order (index ``4*row + column``), 16 to 19 are Cb and 20 to 23 are Cr, each in raster order of the 2x2 square. The compensator holds a count of free block slots in the writer, starting at WRITER_BLOCKS (8) at frame_start. It takes one when it starts reading a block, and ``px_credit`` (a one-cycle pulse) returns one.
+
+status to frame_ctrl
+  ``first_block`` pulses when the compensator accepts the first vector of a frame. ``frame_written`` is high from the last write response of the frame until the next frame_start. ``read_error`` and ``write_error`` stay high from an error response until the next frame_start.
+
+The band
+--------
+
+The band holds 22 cell rows of 180 cells in eight banks. Cell (x, y) lives in bank ``4*(y mod 2) + (x mod 4)`` at address ``((y mod 22) div 2) * 45 + (x div 4)``. Addresses 495 to 511 are not used. The four cells that one vector covers always lie in four different banks.
+
+============ ======== =================================
+bits         field    meaning
+============ ======== =================================
+31:23        vy       limited vertical component
+22:14        weight   overlap weight, 1 to 256
+13           valid    the cell holds a projected vector
+12:0         vx       limited horizontal component
+============ ======== =================================
+
+The empty word is all zeros. After every core reset the projector writes it to all 495 addresses of every bank (495 cycles, banks in parallel), and frame_ctrl accepts no start until this has finished. During a frame the hole filler clears each band row once it has read it, so the band is empty again at the end of every frame.
+
+The collision loop
+~~~~~~~~~~~~~~~~~~
+
+Each bank has one read-modify-write loop. For a vector k, counting clock edges from its read:
+
+* edge 0: port B of each covered bank samples the cell address.
+* edge 1: ``rd_q`` samples the bank's read data. If port A writes the same address at edge 0, ``rd_q`` takes ``wr_q`` instead, because the macro does not handle a read during a write.
+* between edges 1 and 2: the loop. The stored entry is ``wr_q`` if the loop of the previous cycle had the same cell, and ``rd_q`` otherwise. The new entry wins as stated under Projection. Port A's WEN is the win signal, and its data and address come from registers.
+* edge 2: port A writes, and ``wr_q`` takes the cell's new value (the new entry if it won, the stored one if not).
+
+The candidate entry, its address and the bypass selects are registered beside each bank one cycle ahead of the loop. The fan-out of one vector to four of eight banks is therefore a stage before the loop and not part of it.
+
+The first projector RTL that passes the testbench is frozen as the loop's reference (tests/cases/projector_reference). Any later change of the projector must keep every output and every SRAM pin unchanged in every cycle, and is proved equivalent to that reference (make loop-equivalence).
+
+Compensator and caches
+----------------------
+
+Each reference picture has an 8 KiB direct-mapped cache of 128 lines. A line is 64 bytes of one picture line at a 64-byte-aligned address, filled by one 4-beat burst. Its even 8-byte words are held in one 512x64 SRAM and its odd words in the other. One cycle reads one window row: a 5-byte luma row or a 6-byte chroma row (three CbCr pairs) spans at most two adjacent words, which lie in different SRAMs. A block needs 5 luma rows and 3 chroma rows from each picture, read in both caches in parallel in 8 cycles. With a vertical fraction of zero, the last luma row and the last chroma row are not read.
+
+Fill beats wait in a beat buffer, and each of their two words is written into its SRAM in a cycle in which the read schedule leaves that SRAM idle. The lookahead queue holds at least 16 blocks ahead of the read schedule, and issues a block's fills at lookup. A line that a queued block still needs is never replaced, and a block's own lines never share a set. The read schedule starts a block only when all its lines are present and a writer slot is free, so the lanes never stall. Tags are invalidated at every frame_start.
+
+The set mapping, the lookahead depth and the fill schedule are fixed by the cache replay (make model-replay), which replays the strip workload's access stream against the fabric latency below.
+
+Throughput
+~~~~~~~~~~
+
+The fabric answers the first read beat 32 core cycles after the address handshake and then one beat a cycle, with up to 8 reads outstanding. At that latency the sustained block rate must be at most 9 cycles per block on the 96-line strip workload. The rate is BLOCK_CYCLES divided by the block count, where BLOCK_CYCLES counts from the cycle in which the compensator accepts the first vector of the frame to the cycle of the last write response. FRAME_CYCLES counts from the start of the frame to done and is reported beside it.

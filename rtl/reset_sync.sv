@@ -1,0 +1,24 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic scan_mode,
+  output logic rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // in scan mode the reset port drives the flops directly
+  assign rst_n = scan_mode ? rst_async_n : stage2;
+
+endmodule
