@@ -178,3 +178,175 @@ Throughput
 ~~~~~~~~~~
 
 The fabric answers the first read beat 32 core cycles after the address handshake and then one beat a cycle, with up to 8 reads outstanding. At that latency the sustained block rate must be at most 9 cycles per block on the 96-line strip workload. The rate is BLOCK_CYCLES divided by the block count, where BLOCK_CYCLES counts from the cycle in which the compensator accepts the first vector of the frame to the cycle of the last write response. FRAME_CYCLES counts from the start of the frame to done and is reported beside it.
+
+Clocks, resets and modes
+------------------------
+
+============ ===== ============= ============= ================= ================ ===============================================
+clock        edge  period, func  period, shift setup uncertainty hold uncertainty logic
+============ ===== ============= ============= ================= ================ ===============================================
+clk_core     south 8.70 ns       50 ns         0.26 ns           0.05 ns          all logic not on clk_fabric
+clk_fabric   west  10.0 ns       50 ns         0.30 ns           0.05 ns          ahb_regs and the fabric half of crossings
+============ ===== ============= ============= ================= ================ ===============================================
+
+The two clocks are asynchronous. Every path between them passes through a sync_cell or carries data that a handshake holds stable, and the paths are cut as asynchronous clock groups.
+
+===== ======= ========= ===========================================
+mode  scan_en scan_mode clocks
+===== ======= ========= ===========================================
+func  0       0         clk_core 115 MHz, clk_fabric 100 MHz
+shift 1       1         both at 20 MHz
+===== ======= ========= ===========================================
+
+Each reset is asserted asynchronously and released through its own reset_sync, two flops on the reset's own clock. In scan_mode the synchronizer is bypassed (Scan). The minimum length of each reset and the effect of each reset alone are given in the interface specification (Clocks and resets). Two cycles are enough because assertion clears every flop of the domain at once, and the handshakes between the clocks need no longer reset. After a core reset the band clearing takes 495 cycles before a start can request the configuration, by which time the fabric half has seen the old request fall.
+
+Crossings
+~~~~~~~~~
+
+=================================================== ======================== ==============================
+data                                                direction                method
+=================================================== ======================== ==============================
+committed configuration set                         clk_fabric to clk_core   request and acknowledge
+STATUS bits 4 to 6, FRAME_CYCLES, BLOCK_CYCLES      clk_core to clk_fabric   request and acknowledge
+BUSY                                                clk_core to clk_fabric   sync_cell
+=================================================== ======================== ==============================
+
+frame_ctrl raises the configuration request at a start. The fabric half captures the committed set, holds it and acknowledges, and clk_core takes the set once it sees the acknowledge. The status crosses the same way after done. Request and acknowledge each pass through a two-stage sync_cell, and the data bits need none because they are held stable from the capture until the acknowledge has been seen. A reset of the sending domain alone must not change those bits while the receiving side can be capturing them, so that neither a frame nor STATUS can get a mix of old and reset bits.
+
+Memories
+--------
+
+======================= =============================== ===== =============== =============================
+role                    macro                           count size (um)       port use
+======================= =============================== ===== =============== =============================
+band banks 0 to 7       RM_IHPSG13_2P_512x32_c2_bm_bist 8     685.49 x 219.77 port B reads, port A writes
+filler line buffers     RM_IHPSG13_2P_256x32_c2_bm_bist 2     702.83 x 136.97 port B reads, port A writes
+caches, two per picture RM_IHPSG13_1P_512x64_c2_bm_bist 4     784.48 x 191.34 one read or one write a cycle
+======================= =============================== ===== =============== =============================
+
+The sizes are those of the macros' LEF views. The 14 macros take 1.205 + 0.193 + 0.600 = 2.00 mm2.
+
+Every macro sits behind its wrapper (sram_2p_512x32, sram_2p_256x32, sram_1p_512x64). A_DLY and B_DLY are tied to 1, the write port's byte masks are tied high, and every BIST input is held inactive. Both ports of a two-port macro run on the same clock.
+
+At the slow corner read data is valid 6.6 ns after the macro's clock. DOUT therefore drives exactly one register, placed at the pins. With the macro clock at least 0.3 ns early (Clock tree), that register has 8.70 + 0.3 - 6.6 - 0.26 = 2.14 ns for the wire and its setup.
+
+The inputs need up to 1.1 ns of hold at the slow corner (DIN at a clock slew of 0.19 ns). The early macro clock covers 0.3 to 0.5 ns of it, and hold delay cells at the macro pins cover the rest. About 800 are expected, half of them in the bank channels, and they are counted in the cell estimate and in the channel area.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge and is driven from a root at the centre of the core. The clock gates (clock_gate, sg13g2_slgcp_1) are placed near the root, one for each unit and each lane group, and the tree fans out below them. The SRAM clock pins hang on an earlier branch and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
+
+Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
+
+Scan
+----
+
+Scan is full: every flop is a scan flop. The chains are stitched in placement order.
+
+====== ========== ====================================
+chains clock      ports
+====== ========== ====================================
+0 to 7 clk_core   scan_in[7:0], scan_out[7:0]
+8      clk_fabric scan_in[8], scan_out[8]
+====== ========== ====================================
+
+No chain ends on the first stage of a synchronizer. The clock gates take TE from scan_en, so every flop is clocked during shift. scan_mode bypasses the reset synchronizers, so the reset ports control every reset in test.
+
+Floorplan
+---------
+
+The macros take 2.00 mm2 and the cells an estimated 0.65 mm2, with a sixth of the cells being scan flops of about 64 um2. At a starting utilization of 53 %, macros included, the core is 2.65 / 0.53 = 5.00 mm2, which at 1.5:1 gives about 2,740 x 1,830 um (2,739 x 1,826 um). The outline is derived again from the first synthesis's cell area.
+
+=========================================== ========================================================================================
+region                                      contents
+=========================================== ========================================================================================
+south-west and south-east corners           one cache each, as a facing pair (785 x 463 um)
+south edge between the cache pairs          the AXI pins, about 1,170 um of edge
+south middle                                lanes, read schedule, writer and the three AXI masters, with port registers at the edge
+south edge below the projector              vector reader, feeding the projector through a pipelined path
+west and east sides, above the caches       band banks, one column of four on each side, as two facing pairs (about 1,060 um tall)
+west edge between cache pair and banks      about 300 um free of macros, for the west pins and the register file
+north middle, between the bank columns      projector central logic, hole filler and its two line buffers
+=========================================== ========================================================================================
+
+In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
+
+Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column is 463 + 300 + 1,060 = 1,823 um, against a core height of about 1,826 um. If it does not fit, the floorplan changes before the utilization does.
+
+===== ====================================================================================== =====
+edge  pins                                                                                   count
+===== ====================================================================================== =====
+south ``vec_*``, ``ref_*``, ``pix_*``, clk_core, rst_core_n                                  498
+west  AHB-Lite, start, done, clk_fabric, rst_fabric_n, scan_en, scan_mode, scan_in, scan_out 118
+north none                                                                                   0
+east  none                                                                                   0
+===== ====================================================================================== =====
+
+The AXI pins lie between the cache pairs, and the west pins lie in the part of the west edge that is free of macros.
+
+Power grid
+----------
+
+========= ========== ===============================================================
+layer     direction  use
+========= ========== ===============================================================
+Metal1    horizontal standard cell rails
+Metal5    horizontal straps, crossing the SRAMs' vertical Metal4 supply pins
+TopMetal1 vertical   straps, which are the block's supply pins
+TopMetal2            not used in the block (the chip's horizontal grid)
+========= ========== ===============================================================
+
+Signals route on Metal1 to Metal5. The SRAMs' VDD, VDDARRAY and VSS pins are vertical Metal4 stripes, so the horizontal Metal5 straps cross and connect to them. A rotated SRAM would turn its stripes parallel to the straps, so no SRAM is rotated. VDD and VDDARRAY are one net.
+
+Static IR drop must stay within 3 % of the supply on each rail, with the block fed where the chip's TopMetal2 grid crosses the TopMetal1 straps. The strap pitches are set by the power grid run, which has not been run yet.
+
+Timing budgets
+--------------
+
+=================== ========== ===================== ===================
+interface           clock      budget outside (ns)   left inside (ns)
+=================== ========== ===================== ===================
+vector port         clk_core   3.9                   4.54
+reference port      clk_core   4.3                   4.14
+pixel write port    clk_core   3.5                   4.94
+start and done      clk_core   3.5                   4.94
+AHB-Lite            clk_fabric 4.0                   5.70
+=================== ========== ===================== ===================
+
+Each budget is both the input delay and the output delay of its ports. It counts from the mean arrival of the clock at the block's flops, because the chip balances the block's tree with the decoder core and the memory fabric. The inside part is the period less the budget and the setup uncertainty, and holds one port register, its wire to the pin and that register's skew from the mean. Inputs are driven by sg13g2_buf_4 and outputs drive 20 fF.
+
+Setup and hold are checked in both modes at the slow corner (1.08 V, 125 C) and the fast corner, with extracted parasitics and 5 % OCV derates. In the base revision the collision loop must keep at least 1.0 ns of setup slack at the slow corner, which the ECO uses.
+
+Sizes
+-----
+
+============== ==============
+unit           cells
+============== ==============
+frame_ctrl     800
+vec_reader     1,500
+projector      6,000
+hole_filler    3,000
+compensator    12,000
+ref_port       1,500
+pix_writer     3,500
+ahb_regs       1,500
+crossings      400
+hold cells     about 800
+spare gates    at least 160
+total          about 31,200
+============== ==============
+
+These are estimates. They are replaced by the counts of the first synthesis, which has not been run yet. LANES, planned at 4, is then set within 3 to 5 to bring the total nearest 33,000 cells. At 3 the 24 samples of a block fill exactly 8 cycles and leave no room for a bubble.
+
+ECO provision
+-------------
+
+The ECO revision changes the win condition of the collision loop in all eight banks (Projection) and adds a zero test of the stored vector, whose 22 bits lie at both ends of the word's pins. It is made on the routed base database with the floorplan, macros, power grid and clock tree frozen. At most 200 standard cells may be added, resized or moved, and no flop may be added. Built from new cells it needs about 30 cells a bank, 240 in all, so the base provides:
+
+* at least 1.0 ns of setup slack on the loop at the slow corner,
+* free rows in each bank channel,
+* a field of at least 40 tied-off spare gates (NAND2, NOR2, inverters, AOI, XOR and MUX2) in each of the four bank channels, placed after global placement.
+
+The ECO then mostly rewires spare gates. It has not been run yet.

@@ -1,0 +1,113 @@
+Quiraing-ECU design review
+==========================
+
+The architecture was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clocking and power, and the design's own hazards. Every finding below was shown with a failing case, and the fix is part of the specification or the interface specification. A second review added the cases S1 to S5.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With bank ``2*(y mod 2) + (x mod 4)``, cells (2, 0) and (0, 1) both fell on bank 2, address 0, and banks 6 and 7 were never used.
+     - serious
+     - Bank ``4*(y mod 2) + (x mod 4)``, so every cell of the band has its own bank and address.
+     - model-check (every cell maps to a distinct bank and address), collisions run (blocks landing on (2, 0) and (0, 1))
+   * - 2
+     - At a height of one block row, cell row 0 waited for block row 8, which never comes, so the filler, the compensator and done hung. At full height the last nine cell rows hung the same way.
+     - serious
+     - Cell row r is final when block row ``min(r+8, H-1)`` is done and its neighbourhood when ``min(r+9, H-1)`` is done. Rows -1 and H read as empty.
+     - heights run (1, 2, 9 and 10 block rows), workload run
+   * - 3
+     - After power-up, a scan shift or a core reset in mid-frame, the banks held words that looked valid with any weight, and they beat real vectors in the next frame.
+     - serious
+     - After every core reset the projector writes the empty word to every band address, and no start is accepted before it has finished. Cache tags are invalidated at every start.
+     - core_reset run (reset in mid-frame, then a full frame against the model), reset_min run, and every run on the netlists from random start states
+   * - 4
+     - A fill beat written into both single-port cache SRAMs at once took a read cycle. Each block brings at least 1.5 new beats into each cache, so the strip ran at 9.5 to 11 cycles per block.
+     - serious
+     - Beat buffer whose two words are written separately into cycles that leave their SRAM idle. The last luma and chroma rows are skipped at a zero vertical fraction. The target is the sustained block rate, with the frame's cycles beside it.
+     - model-replay before the cache RTL, workload run (``FIGURE cycles_per_block``) on both revisions
+   * - 5
+     - At block (0, 0) with a zero vector, luma row 0 and chroma row 0 (or luma rows 0 and 4) fell in one set. A line that a queued block needs is never replaced, so the first block deadlocked.
+     - serious
+     - The plane is a set index bit, and the sets are indexed by line column and row so that one block's lines never share a set.
+     - model-check over every fraction and position, the RTL assertion in every testbench run, heights run (zero vector at block (0, 0))
+   * - 6
+     - When the windows entered a new line column each cache needed 8 new lines, 64 beats for both, arriving about 100 cycles after the first request. A lookahead sized to the read latency alone lost about 4 cycles per block.
+     - serious
+     - The lookahead queue holds at least 16 blocks, which covers the latency and that burst.
+     - model-replay, workload run
+   * - 7
+     - Four banks (879 um) and a rotated cache (785 um) on each side edge left 166 um of the 1,830 um height for two 80 um channels and the west pins. The rotated caches also turned their Metal4 supply pins parallel to the Metal5 straps.
+     - serious
+     - Caches unrotated as facing pairs in the south corners (785 x 463 um), bank columns above them, about 300 um of the west edge free of macros, channels of 80 um.
+     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflow in the first routed run, which has not been run yet.
+   * - 8
+     - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
+     - serious
+     - The 1.1 ns is stated, byte masks are tied high, and the delay cells are counted in the cell estimate and the channel area.
+     - hold at the slow and fast corners in the first routed run, with the count of hold cells. Not run yet.
+   * - 9
+     - At a stride of 720 bytes, the 64-byte line at row 5, column 7 (bytes 4,048 to 4,111) crossed a 4 KB boundary.
+     - minor
+     - Bases and STRIDE must be multiples of 64 bytes. Any other set clears CONFIG_VALID, and its start is refused.
+     - registers run (a bad stride, then the flag and a refused start), AXI protocol check in every run
+   * - 10
+     - At LANES = 3 a block's 24 samples fill exactly 8 cycles, so any lane bubble costs throughput, and the unit estimates added to about 30,000 cells.
+     - minor
+     - LANES starts at 4 and is set within 3 to 5 after the first synthesis, nearest 33,000 cells. The estimate includes the hold cells.
+     - the first synthesis's cell count per unit, recorded in the run table. Not run yet.
+   * - 11
+     - Built from new cells, the ECO needs about 30 cells a bank, 240 in all, against the 200 allowed.
+     - minor
+     - At least 40 tied-off spare gates in each bank channel, placed after global placement, free rows in the channels, and 1.0 ns of loop slack kept in the base.
+     - the ECO run's cells_added, cells_resized and cells_moved. Not run yet.
+   * - S1
+     - Vector bursts of 128 bytes crossed 4 KB boundaries at bases that are multiples of 64 only. From VEC_BASE 0x10000040 the burst at 0x10000FC0 runs to 0x1000103F.
+     - serious
+     - Vector bursts of 8 beats (64 bytes) that start on 64-byte boundaries.
+     - workload run with VEC_BASE 0x10000040, AXI 4 KB check in every run
+   * - S2
+     - A core reset in mid-frame left AXI transfers outstanding at the fabric. Their late responses were taken as part of the next frame.
+     - serious
+     - rst_core_n also resets the fabric side of the three ports, which discards their outstanding transfers (Quiraing-ECU integration notes, Resets). The testbench's fabric models discard theirs on rst_core_n.
+     - core_reset run
+   * - S3
+     - A start could take the configuration while it was being rewritten, or after a fabric reset had cleared it, and run a frame with a half-updated or lost set.
+     - serious
+     - A COMMIT write copies the programmed set into a committed set, and every start fetches the committed set by handshake. A start with no commit since the last fabric reset is refused.
+     - registers run, fabric_reset run
+   * - S4
+     - A start that was ignored (during band clearing) or refused produced no done, and the decoder waited for one that never came.
+     - serious
+     - start is a level held until done, and done is held until start falls. A start that waits during band clearing is accepted afterwards. A refused start ends with done and REFUSED.
+     - start_busy run, registers run
+   * - S5
+     - The projector's loop and the hole filler's reads and clears both needed the band's ports, with no rule for which one had them in a given cycle.
+     - serious
+     - Band slots in the loop's cycle table. One grant gives the filler port B at edge 0 and port A at edge 2, and the projector leaves that slot empty.
+     - the projector's loop test, workload run, collisions run
+
+The covering runs are the testbench runs, the model's checks (make model-check), the cache replay (make model-replay), the floorplan check in CI and the flow runs named above. None of them has been run yet.
+
+Points settled by the specification
+-----------------------------------
+
+The review also named four points that the specification had to settle.
+
+=============================================== ========================================================================== ================
+point                                           settled in                                                                 covered by
+=============================================== ========================================================================== ================
+AXI error responses                             Quiraing-ECU interface specification, Errors                               errors run
+start while a frame runs or the band is cleared Quiraing-ECU interface specification, Decoder handshake                    start_busy run
+AXI transfers outstanding at a core reset alone Quiraing-ECU interface specification, Clocks and resets (Core reset alone) core_reset run
+register writes during a frame                  Quiraing-ECU interface specification, Configuration transfer               registers run
+=============================================== ========================================================================== ================
