@@ -12,34 +12,82 @@
     "rtl/crossings.sv",
     "rtl/frame_ctrl.sv",
     "rtl/vec_reader.sv",
+    "rtl/proj_target.sv",
     "rtl/band_loop.sv",
     "rtl/projector.sv",
+    "rtl/fill_median.sv",
     "rtl/hole_filler.sv",
     "rtl/ref_port.sv",
+    "rtl/comp_geometry.sv",
+    "rtl/comp_lane.sv",
+    "rtl/comp_lookup.sv",
+    "rtl/comp_queue.sv",
+    "rtl/comp_schedule.sv",
+    "rtl/comp_store.sv",
+    "rtl/comp_window.sv",
     "rtl/compensator.sv",
     "rtl/pix_writer.sv",
     "rtl/quiraing_ecu.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.7, "target_ns": 8.7},
-    {"port": "clk_fabric", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "quiraing_ecu_tb",
-    "files": ["tb/quiraing_ecu_tb.sv"],
+    "files": [
+      "tb/quiraing_ecu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ecu_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_block", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

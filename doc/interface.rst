@@ -27,7 +27,7 @@ Core reset alone
   The fabric side of the three AXI ports must be reset by rst_core_n too, so that any transfer that the fabric has accepted but not finished is discarded. The block issues no transfer that could be confused with one from before the reset.
 
 Fabric reset alone
-  The register file returns to its reset values, including the committed set, and ``hreadyout`` is low from the assertion until the synchronized reset ends, so no AHB transfer is accepted. A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
+  The register file returns to its reset values, including the committed set, and ``hreadyout`` is low from the assertion until the synchronized reset ends, so no AHB transfer is accepted. Note that AHB-Lite slaves usually drive HREADYOUT high during reset. This block holds it low instead because the requirements allow no transfer into logic in reset, and since rst_fabric_n is the bus's own reset, the bus carries only IDLE transfers then. A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
 
 Decoder handshake
 -----------------

@@ -189,7 +189,7 @@ clk_core     south 8.70 ns       50 ns         0.26 ns           0.05 ns        
 clk_fabric   west  10.0 ns       50 ns         0.30 ns           0.05 ns          ahb_regs and the fabric half of crossings
 ============ ===== ============= ============= ================= ================ ===============================================
 
-The two clocks are asynchronous. Every path between them passes through a sync_cell or carries data that a handshake holds stable, and the paths are cut as asynchronous clock groups.
+The two clocks are asynchronous. Every path between them passes through a sync_cell or carries data that a handshake holds stable. Those paths keep a maximum delay of one period of the receiving clock, and only their hold checks are cut.
 
 ===== ======= ========= ===========================================
 mode  scan_en scan_mode clocks
@@ -211,7 +211,7 @@ STATUS bits 4 to 6, FRAME_CYCLES, BLOCK_CYCLES      clk_core to clk_fabric   req
 BUSY                                                clk_core to clk_fabric   sync_cell
 =================================================== ======================== ==============================
 
-frame_ctrl raises the configuration request at a start. The fabric half captures the committed set, holds it and acknowledges, and clk_core takes the set once it sees the acknowledge. The status crosses the same way after done. Request and acknowledge each pass through a two-stage sync_cell, and the data bits need none because they are held stable from the capture until the acknowledge has been seen. A reset of the sending domain alone must not change those bits while the receiving side can be capturing them, so that neither a frame nor STATUS can get a mix of old and reset bits.
+frame_ctrl raises the configuration request at a start. The fabric half captures the committed set, holds it and acknowledges, and clk_core takes the set once it sees the acknowledge. The status crosses the same way after done. Request and acknowledge each pass through a two-stage sync_cell, and the data bits need none because they are held stable from the capture until the acknowledge has been seen. The holding registers on the sending side have no reset, so that a reset of the sending domain alone cannot change them while the receiving side captures them, and neither a frame nor STATUS can get a mix of old and reset bits.
 
 Memories
 --------
