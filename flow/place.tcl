@@ -1,0 +1,180 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/4_pdn.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# global placement
+global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# scan chains by location
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm Q]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName].scan_q"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# a synchronizer's first stage shifts straight into its second stage, so no chain
+# breaks or ends between them
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {![string match $sync_first_stage [$inst getName]] || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      dict set second_stage [$inst getName] [$iterm getInst]
+    }
+  }
+}
+set followers [dict values $second_stage]
+
+set units {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm SCD] eq "NULL" || [string match sg13g2_slgcp* [$master getName]]} {
+    continue
+  }
+  if {$inst in $followers} {
+    continue
+  }
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  set group [list $inst]
+  if {[dict exists $second_stage [$inst getName]]} {
+    lappend group [dict get $second_stage [$inst getName]]
+  }
+  dict lappend units $domain [list $x $y $group]
+}
+
+# snake through horizontal bands, then cut the order into chains of equal length
+set band [expr {round(100.0 * $dbu)}]
+proc snake_order {entries band} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y group
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $group]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[lindex $entry 2]
+  }
+  return $ordered
+}
+
+set chain_plan [list clk_core 0 $core_chains clk_fabric $core_chains $fabric_chains]
+set file [open $reports/scan_chains.txt w]
+foreach {domain first count} $chain_plan {
+  if {![dict exists $units $domain]} {
+    error "no scan flops on $domain"
+  }
+  set ordered [snake_order [dict get $units $domain] $band]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set index [expr {$first + $chain}]
+    set last [expr {int(ceil(double([llength $ordered]) / ($count - $chain))) - 1}]
+    # keep each first stage with its second stage
+    while {$last < [llength $ordered] - 1 && [string match $sync_first_stage [[lindex $ordered $last] getName]]} {
+      incr last
+    }
+    set members [lrange $ordered 0 $last]
+    set ordered [lrange $ordered [expr {$last + 1}] end]
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $members {
+      set data [$inst findITerm SCD]
+      $data disconnect
+      $data connect $previous
+      set previous [output_net $inst]
+    }
+    set out [$block findBTerm "scan_out\[$index\]"]
+    $out disconnect
+    $out connect $previous
+    puts $file "chain $index $domain [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
+}
+close $file
+puts [exec cat $reports/scan_chains.txt]
+
+write_db $build/5_gpl.odb
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# timing at the slow corner with the fast corner for hold
+estimate_parasitics -placement
+set file [open $reports/place_timing.txt w]
+foreach clock {clk_core clk_fabric} {
+  foreach {side corner} {max slow min slow min fast} {
+    set paths [find_timing_paths -path_group $clock -path_delay $side -corner $corner -group_path_count 100000 -endpoint_path_count 1]
+    set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] : 0.0}]
+    set total 0.0
+    foreach path $paths {
+      set slack [$path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+    puts $file [format "%-10s %-5s %-4s endpoints %6d  WNS %8.3f ns  TNS %10.3f ns" $clock \
+      [expr {$side eq "max" ? "setup" : "hold"}] $corner [llength $paths] [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+  }
+}
+close $file
+puts [exec cat $reports/place_timing.txt]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/place_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $reports/place_timing.txt
+report_design_area
+
+write_db $build/6_dpl.odb
+save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/placed.png

@@ -1,0 +1,90 @@
+yosys -import
+source flow/settings.tcl
+
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+# macros and kit cells instantiated by the wrappers
+foreach lib $slow_macro_libs {
+  read_liberty -lib $lib
+}
+read_liberty -lib $slow_cell_lib
+
+read_slang {*}$::env(RTL_FILES) --top quiraing_ecu --keep-hierarchy
+
+# assertions and prints stay in simulation
+chformal -remove
+delete {t:$print}
+hierarchy -check -top quiraing_ecu
+
+synth -top quiraing_ecu -noabc -run :check
+
+# register groups that share an enable get a clock gate in place of a hold mux
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+
+# readable register names for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+opt_clean
+
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $slow_cell_lib {*}$dont_use_args
+opt
+setundef -zero
+
+set constr $build/abc.constr
+set file [open $constr w]
+puts $file "set_driving_cell $abc_driver_cell"
+puts $file "set_load $abc_load_ff"
+close $file
+abc -script $abc_script -liberty $slow_cell_lib {*}$dont_use_args -constr $constr -D $clock_period_ps
+
+set stat_libs [list -liberty $slow_cell_lib]
+foreach lib $slow_macro_libs {
+  lappend stat_libs -liberty $lib
+}
+
+# units are the instances of the top
+tee -q -o $build/units.list select -list quiraing_ecu/c:u_*
+set units {}
+set file [open $build/units.list]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^quiraing_ecu/(u_\S+)$} [string trim $line] -> unit]} {
+    lappend units $unit
+  }
+}
+close $file
+
+flatten
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+opt_clean -purge
+
+# cells, flops and area of each unit
+set file [open $reports/synth_units.txt w]
+puts $file [format "%-16s %8s %8s %12s" unit cells flops "area um2"]
+foreach unit [concat $units total] {
+  set selection [expr {$unit eq "total" ? "quiraing_ecu/c:*" : "quiraing_ecu/c:*$unit.*"}]
+  tee -q -o $build/unit.stat stat {*}$stat_libs $selection
+  set text [read [set stat [open $build/unit.stat]]]
+  close $stat
+  set cells 0
+  set flops 0
+  set area 0.0
+  regexp -line {^\s+(\d+)\s+\S+\s+cells$} $text -> cells
+  regexp -line {Chip area for [^:]*: ([0-9.]+)} $text -> area
+  foreach {match count} [regexp -all -inline -line {^\s+(\d+)\s+\S+\s+sg13g2_dfrbp\S*$} $text] {
+    incr flops $count
+  }
+  puts $file [format "%-16s %8d %8d %12.0f" $unit $cells $flops $area]
+}
+close $file
+
+tee -o $reports/synth_check.txt check
+tee -o $reports/synth_stat.txt stat {*}$stat_libs
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
