@@ -57,6 +57,10 @@
   "bench": {
     "top": "quiraing_ecu_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/axi_read_fabric.sv",
+      "tb/axi_write_fabric.sv",
+      "tb/ahb_master.sv",
       "tb/quiraing_ecu_tb.sv"
     ],
     "inc": [],
@@ -65,7 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=heights",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_min",
+      "+test=start_busy",
+      "+test=collisions",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
