@@ -172,7 +172,20 @@ Each reference picture has an 8 KiB direct-mapped cache of 128 lines. A line is 
 
 Fill beats wait in a beat buffer, and each of their two words is written into its SRAM in a cycle in which the read schedule leaves that SRAM idle. The lookahead queue holds at least 16 blocks ahead of the read schedule, and issues a block's fills at lookup. A line that a queued block still needs is never replaced, and a block's own lines never share a set. The read schedule starts a block only when all its lines are present and a writer slot is free, so the lanes never stall. Tags are invalidated at every frame_start.
 
-The set mapping, the lookahead depth and the fill schedule are fixed by the cache replay (make model-replay), which replays the strip workload's access stream against the fabric latency below.
+The set mapping, the lookahead depth and the fill schedule were fixed by the cache replay (make model-replay), which replays the strip workload's access stream against the fabric latency below. Its run record (runs, Cache replay of the strip workload) gives the figures.
+
+==================== ===================================================================
+item                 choice
+==================== ===================================================================
+set index            plane in bit 6, ``(12 * line + column) mod 64`` in bits 5 to 0
+tag                  ``line div 16`` and ``column div 4``, 8 bits, and a valid bit
+lookahead            32 blocks
+fill buffer          4 beats for each cache
+read groups          two neighbouring blocks with equal vectors are read together
+lanes                start on a group once the rows of its first block are present
+==================== ===================================================================
+
+Here line is the picture line of the plane and column the 64-byte line column (0 to 11). Five consecutive lines and two neighbouring columns never share a set, so the lines of one block, and of a read group, lie in distinct sets. Each set also holds the number of the last run of blocks that needs it, and a miss whose victim is still needed by a queued run waits.
 
 Throughput
 ~~~~~~~~~~
@@ -316,29 +329,31 @@ AHB-Lite            clk_fabric 4.0                   5.70
 
 Each budget is both the input delay and the output delay of its ports. It counts from the mean arrival of the clock at the block's flops, because the chip balances the block's tree with the decoder core and the memory fabric. The inside part is the period less the budget and the setup uncertainty, and holds one port register, its wire to the pin and that register's skew from the mean. Inputs are driven by sg13g2_buf_4 and outputs drive 20 fF.
 
+The scan ports have no budget of their own in the requirements. In functional mode they take the start/done budget of 3.5 ns, and in shift mode every port gets 20 ns of the 50 ns period, which leaves the tester half the cycle.
+
 Setup and hold are checked in both modes at the slow corner (1.08 V, 125 C) and the fast corner, with extracted parasitics and 5 % OCV derates. In the base revision the collision loop must keep at least 1.0 ns of setup slack at the slow corner, which the ECO uses.
 
 Sizes
 -----
 
-============== ==============
-unit           cells
-============== ==============
-frame_ctrl     800
-vec_reader     1,500
-projector      6,000
-hole_filler    3,000
-compensator    12,000
-ref_port       1,500
-pix_writer     3,500
-ahb_regs       1,500
-crossings      400
-hold cells     about 800
-spare gates    at least 160
-total          about 31,200
-============== ==============
+================ ========== ========================= =======
+unit             planned    first synthesis, cells    flops
+================ ========== ========================= =======
+frame_ctrl       800        807                       410
+vec_reader       1,500      3,790                     1,231
+projector        6,000      6,837                     1,952
+hole_filler      3,000      5,882                     660
+compensator      12,000     56,425                    13,077
+ref_port         1,500      529                       296
+pix_writer       3,500      5,178                     1,936
+ahb_regs         1,500      1,199                     497
+crossings        400        287                       281
+total            30,200     80,956                    20,344
+================ ========== ========================= =======
 
-These are estimates. They are replaced by the counts of the first synthesis, which has not been run yet. LANES, planned at 4, is then set within 3 to 5 to bring the total nearest 33,000 cells. At 3 the 24 samples of a block fill exactly 8 cycles and leave no room for a bubble.
+The first synthesis (flow/synth.tcl with clock gates inferred for shared enables, LANES = 4, before scan replacement) gives 80,956 cells, of which 4,774 are buffers that the scan stage removes again. Without the inferred clock gates every held register costs a feedback mux, and the same RTL gave 121,786 cells. The compensator alone is 4.7 times its estimate. Its flops are the tags and run numbers of both caches (4,352), the window buffers (2,560), the lookahead queue (1,376), the fill buffers (1,104) and the lanes (1,128). The estimate of the plan did not count the run numbers, the read groups or a lookahead of 32 blocks, which the cache replay showed to be needed for 9 cycles per block.
+
+LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80,106 cells in the same synthesis, 850 fewer) but misses the block rate (9.47 cycles per block in the workload run), because 24 samples then fill the 8 read cycles exactly. LANES = 5 gains nothing over 4 (8.82 against 8.84). LANES is therefore 4, the value nearest 33,000 cells that meets the rate. The design stays well above the planned 33,000 cells, and this is listed as open in the README.
 
 ECO provision
 -------------
