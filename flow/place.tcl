@@ -146,6 +146,7 @@ write_db $build/5_gpl.odb
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin -max_passes $place_repair_passes
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -170,6 +171,11 @@ foreach clock {clk_core clk_fabric} {
       [expr {$side eq "max" ? "setup" : "hold"}] $corner [llength $paths] [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
   }
 }
+
+# collision loop, which keeps a margin for the functional change
+set loop_pins [concat [get_pins -hierarchical *u_loop.u_bank.u_macro/A_WEN] [get_pins -hierarchical *u_loop.wr_q*/D]]
+set loop_path [find_timing_paths -to $loop_pins -path_delay max -corner slow]
+puts $file [format "collision loop setup slow  WNS %8.3f ns" [sta::time_sta_ui [$loop_path slack]]]
 close $file
 puts [exec cat $reports/place_timing.txt]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/place_timing.txt

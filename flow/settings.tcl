@@ -69,3 +69,5 @@ set strap_top_pitch 120.0
 # placement
 set place_density 0.60
 set place_timing_driven 1
+set place_setup_margin 0.0
+set place_repair_passes 20

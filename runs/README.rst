@@ -1,0 +1,14 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the slow corner for setup and at the slow and fast corners for hold, with 5 % derates and the specification's uncertainties. Before the clock tree the clocks are ideal and the parasitics are the placer's estimates. Area is the synthesized cell area with the SRAMs.
+
+===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
+run                   commit    stage reached  WNS (ns)     TNS (ns)     hold WNS slow/fast (ns) overflow   DRC    area (mm2)    record
+===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
+first placement       15638f4   placement      -1.623       -3101.2      -0.614 / -0.254         not run    not run 3.94          first_placement.rst
+clock gates inferred  15638f4   placement      -1.132       -281.3       -0.650 / -0.271         not run    not run 3.58          placement_repair.rst
+repair at placement   RUN3      placement      -0.018       -0.078       -0.650 / -0.271         not run    not run 3.58          placement_repair.rst
+===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
+
+The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.
