@@ -9,7 +9,6 @@ include tb/bench.mk
 include tests/equivalence.mk
 include tests/checks.mk
 include flow/flow.mk
-include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/quiraing_ecu.toml
 
