@@ -22,7 +22,7 @@ scan_out[8:0]  out    scan chain outputs
 Each reset must be held low for at least 2 cycles of its own clock with that clock running. Both resets may be asserted in any order and at any time.
 
 Core reset alone
-  All clk_core logic returns to its reset state at once. ``done`` falls, and every valid and ready output of the three AXI ports is low from the assertion until the end of the reset. After release the block clears the band (about 500 cycles) and then accepts a start. The register file keeps its programmed and committed sets, so the next start fetches the committed set again. The status of an interrupted frame is not reported.
+  All clk_core logic returns to its reset state at once. ``done`` falls, and every valid and ready output of the three AXI ports is low from the assertion until the end of the reset. After release the block clears the band (about 500 cycles) and then accepts a start. Every valid and ready output of the three AXI ports stays low from the reset until the first frame starts, so no beat or response is taken while no transfer is outstanding. The register file keeps its programmed and committed sets, so the next start fetches the committed set again. The status of an interrupted frame is not reported.
 
   The fabric side of the three AXI ports must be reset by rst_core_n too, so that any transfer that the fabric has accepted but not finished is discarded. The block issues no transfer that could be confused with one from before the reset.
 
@@ -179,7 +179,7 @@ bit  name            meaning
 6    WRITE_ERROR     the last frame saw an error response on the write port
 ==== =============== =============================================================
 
-A set is valid when every base and STRIDE are multiples of 64, STRIDE is at least 768, and HEIGHT is 1 to 144. Bits 4 to 6 and the two counters describe the last frame that ended with done. They are updated within 8 cycles of each clock after done rises, and keep their values through a core reset.
+A set is valid when every base and STRIDE are multiples of 64, STRIDE is at least 768, and HEIGHT is 1 to 144. Bits 4 to 6 and the two counters describe the last frame that ended with done. They are updated within 8 cycles of each clock after done rises, and keep their values through a core reset. A fabric reset during that update leaves them either at their reset values or showing the frame that ended, and the order is free.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

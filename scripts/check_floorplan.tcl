@@ -124,6 +124,39 @@ for {set i 0} {$i < $count} {incr i} {
   }
 }
 
+# spare gates for the functional change, at least 40 in each bank channel
+set least_spares 40
+set channels {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq [lindex $macro_masters 0] && [$inst getOrient] eq "R0"} {
+    set box [$inst getBBox]
+    lappend channels [list [$box xMin] [expr {[$box yMin] - round($least_channel * $dbu)}] [$box xMax] [$box yMin]]
+  }
+}
+set spares [lmap channel $channels {expr 0}]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] eq [lindex $tie_low 0]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lset spares $index [expr {[lindex $spares $index] + 1}]
+    }
+    incr index
+  }
+}
+if {[llength $channels] != 4} {
+  fail "found [llength $channels] bank channels, expected 4"
+}
+foreach count $spares {
+  if {$count < $least_spares} {
+    fail "a bank channel holds $count spare gates, below $least_spares"
+  }
+}
+
 # pin sides
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {

@@ -38,8 +38,6 @@ module axi_read_fabric
   int          current = -1;
   logic        ar_held = 1'b0;
   logic [44:0] ar_payload = '0;
-  int          ar_hold = 0;
-  int          r_hold = 0;
 
   function automatic void check_address(logic [31:0] address, int length, int id);
     int region;
@@ -141,6 +139,11 @@ module axi_read_fabric
         fail($sformatf("%s: arvalid or its payload changed before arready", NAME));
       if (arvalid)
         axi_activity++;
+
+      // the first fill counts from its request, since arready may be held off
+      if (PORT == REF_PORT && arvalid && first_fill_cycle == 0)
+        first_fill_cycle = cycle;
+
       if (arvalid && arready) begin
         check_address(araddr, int'(arlen), int'(arid));
         burst_address.push_back(araddr);
@@ -149,21 +152,19 @@ module axi_read_fabric
         burst_id.push_back(int'(arid));
         burst_due.push_back(cycle + read_latency + (latency_spread > 0 ? $urandom % latency_spread : 0));
         burst_resp.push_back(bursts[PORT] == error_index[PORT] ? error_resp[PORT] : 2'b00);
-        if (PORT == REF_PORT && bursts[PORT] == 0)
-          first_fill_cycle = cycle;
         bursts[PORT]++;
         if (burst_due.size() > PORT_LIMIT)
           fail($sformatf("%s: %0d reads outstanding", NAME, burst_due.size()));
       end
       ar_held <= arvalid && !arready;
       ar_payload <= {araddr, arlen, arsize, arburst, arid};
-      arready <= burst_due.size() < MAX_OUTSTANDING && !stalled(ar_hold);
+      arready <= burst_due.size() < MAX_OUTSTANDING && !stalled(2 * PORT, PORT);
 
       // next beat
       if (!(rvalid && !rready)) begin
         if (next < 0 || interleave)
           next = pick_burst();
-        if (next >= 0 && !stalled(r_hold)) begin
+        if (next >= 0 && !stalled(2 * PORT + 1, PORT)) begin
           logic [DATA_BYTES*8-1:0] data;
           logic [31:0] address;
           int region;

@@ -31,9 +31,6 @@ module axi_write_fabric
   logic [44:0]  aw_payload = '0;
   logic         w_held = 1'b0;
   logic [144:0] w_payload = '0;
-  int           aw_hold = 0;
-  int           w_hold = 0;
-  int           b_hold = 0;
 
   function automatic void store(logic [31:0] address, logic [127:0] data);
     int region;
@@ -119,11 +116,11 @@ module axi_write_fabric
         response_code.push_back(index == error_index[PIX_PORT] ? error_resp[PIX_PORT] : 2'b00);
       end
 
-      awready <= address_queue.size() < QUEUE_DEPTH && !stalled(aw_hold);
-      wready <= data_queue.size() < QUEUE_DEPTH && !stalled(w_hold);
+      awready <= address_queue.size() < QUEUE_DEPTH && !stalled(AW_CHANNEL, PIX_PORT);
+      wready <= data_queue.size() < QUEUE_DEPTH && !stalled(W_CHANNEL, PIX_PORT);
 
       if (!(bvalid && !bready)) begin
-        if (response_due.size() > 0 && response_due[0] <= cycle + 1 && !stalled(b_hold)) begin
+        if (response_due.size() > 0 && response_due[0] <= cycle + 1 && !stalled(B_CHANNEL, PIX_PORT)) begin
           bvalid <= 1'b1;
           bresp <= response_code[0];
         end else begin

@@ -19,6 +19,11 @@ package bench_pkg;
   localparam int REF_PORT = 1;
   localparam int PIX_PORT = 2;
 
+  // held channels, 2 * port (address) and 2 * port + 1 (data) on the read ports
+  localparam int AW_CHANNEL = 4;
+  localparam int W_CHANNEL = 5;
+  localparam int B_CHANNEL = 6;
+
   logic [7:0]  plane [REGIONS][PLANE_BYTES];
   logic [7:0]  expected [2][PLANE_BYTES];
   logic [1:0]  written [2][PLANE_WORDS];
@@ -31,8 +36,9 @@ package bench_pkg;
   int          read_latency;
   int          latency_spread;
   int          stall_percent;
-  int          hold_permille;
-  int          hold_length;
+  int          hold_permille [3];
+  int          hold_length [3];
+  int          hold_left [7];
   bit          interleave;
   int          write_latency;
   int          error_index [3];
@@ -56,14 +62,16 @@ package bench_pkg;
   endfunction
 
   // a channel is stalled for single cycles at random, or held for a long
-  // stretch, which fills the queues behind it
-  function automatic bit stalled(inout int hold);
-    if (hold > 0) begin
-      hold--;
+  // stretch, which fills the queues behind it. The hold counts are kept
+  // here because Verilator dropped the updates that the fabric modules
+  // made through an inout argument, and no hold lasted past one cycle.
+  function automatic bit stalled(int channel, int port);
+    if (hold_left[channel] > 0) begin
+      hold_left[channel]--;
       return 1'b1;
     end
-    if (hold_permille > 0 && $urandom % 1000 < hold_permille) begin
-      hold = $urandom % hold_length;
+    if (hold_permille[port] > 0 && $urandom % 1000 < hold_permille[port]) begin
+      hold_left[channel] = $urandom % hold_length[port];
       return 1'b1;
     end
     return chance(stall_percent);

@@ -297,6 +297,7 @@ module quiraing_ecu_tb;
   logic   done_seen = 1'b0;
   logic   frame_pending = 1'b0;
   logic   vec_seen = 1'b0;
+  logic   ports_quiet = 1'b1;
 
   always @(posedge clk_core) begin
     core_cycle++;
@@ -306,8 +307,15 @@ module quiraing_ecu_tb;
       frame_pending = 1'b0;
       done_seen = 1'b0;
       vec_seen = 1'b0;
+      ports_quiet = 1'b1;
       release_cycle = core_cycle;
     end else begin
+      // the unit clocks stop outside frames, so every port keeps its reset
+      // levels from a core reset until a start
+      if (start)
+        ports_quiet = 1'b0;
+      if (ports_quiet && (vec_rready || ref_rready || pix_bready || vec_arvalid || ref_arvalid || pix_awvalid || pix_wvalid))
+        fail($sformatf("AXI valid or ready high %0d cycles after core reset, with no start", core_cycle - release_cycle));
       if (done && !done_seen && !frame_pending)
         fail("done rose with no frame requested");
       if (done && done_seen && start_low_edges >= 2)
@@ -532,7 +540,7 @@ module quiraing_ecu_tb;
   endtask
 
   function automatic int frame_limit();
-    return (stall_percent > 0 ? 80 : 24) * 180 * height + 20000;
+    return (stall_percent > 0 || hold_permille[PIX_PORT] > 0 ? 80 : 24) * 180 * height + 20000;
   endfunction
 
   task automatic compare_body();
@@ -708,13 +716,31 @@ module quiraing_ecu_tb;
       set_layout(832, MEMORY_BASE + 32'h40);
     end else begin
       stall_percent = 5;
-      hold_permille = 3;
-      hold_length = 600;
+      for (int port = 0; port < 3; port++) begin
+        hold_permille[port] = 3;
+        hold_length[port] = 600;
+      end
       use_case("collisions");
       set_layout(1024, MEMORY_BASE + 32'h1000);
     end
     program_set(1'b1);
     frame();
+
+    // Only the pixel port is held off, so the lookahead queue backs up to
+    // its full depth while fills keep arriving at the fabric latency. Lines
+    // that queued blocks still need must then stay in the cache.
+    if (seed % 2 == 0) begin
+      latency_spread = 0;
+      interleave = 1'b0;
+      stall_percent = 0;
+      for (int port = 0; port < 3; port++)
+        hold_permille[port] = port == PIX_PORT ? 10 : 0;
+      hold_length[PIX_PORT] = 200;
+      use_case("strip");
+      set_layout(768, MEMORY_BASE);
+      program_set(1'b1);
+      frame();
+    end
   endtask
 
   task automatic error_frame(int port, int index, logic [1:0] resp, int port2, int index2, logic [1:0] resp2);
@@ -756,6 +782,7 @@ module quiraing_ecu_tb;
   task automatic run_registers();
     logic [11:0] rw_registers [9] = '{HEIGHT, STRIDE, VEC_BASE, PREV_Y_BASE, PREV_C_BASE, BEFORE_Y_BASE,
                                       BEFORE_C_BASE, OUT_Y_BASE, OUT_C_BASE};
+    logic [31:0] values [9];
     logic [31:0] data;
 
     // reset values
@@ -769,9 +796,14 @@ module quiraing_ecu_tb;
       logic [31:0] mask;
       value = $urandom;
       mask = rw_registers[index] == HEIGHT ? 32'hff : rw_registers[index] == STRIDE ? 32'hffff : 32'hffffffff;
+      values[index] = value & mask;
       ahb_write(rw_registers[index], value);
-      ahb_expect(rw_registers[index], value & mask, "read after write");
+      ahb_expect(rw_registers[index], values[index], "read after write");
     end
+
+    // reads change nothing
+    for (int index = 0; index < 9; index++)
+      ahb_expect(rw_registers[index], values[index], "second read");
     ahb_transfer(VEC_BASE, 1'b1, 3'd2, 32'h1234_5640, 1'b0, 1'b1, VEC_BASE);
     if (ahb_result != 32'h1234_5640 || ahb_error || ahb_waits != 1)
       fail($sformatf("read directly after a write returns 0x%08x after %0d wait states", ahb_result, ahb_waits));
@@ -1033,8 +1065,12 @@ module quiraing_ecu_tb;
     read_latency = 32;
     latency_spread = 0;
     stall_percent = 0;
-    hold_permille = 0;
-    hold_length = 1;
+    for (int port = 0; port < 3; port++) begin
+      hold_permille[port] = 0;
+      hold_length[port] = 1;
+    end
+    for (int channel = 0; channel < 7; channel++)
+      hold_left[channel] = 0;
     interleave = 1'b0;
     write_latency = 6;
     height = 1;

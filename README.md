@@ -1,0 +1,65 @@
+# Quiraing-ECU
+
+Quiraing-ECU is the motion-field extrapolation concealment unit of an IPTV standard-definition set-top decoder. When the decoder declares a 720x576 4:2:0 frame lost, the block projects the previous frame's motion vectors forward onto a 4x4 cell grid, fills the holes with the median of their neighbours, and predicts every block from the two pictures decoded before it. It is one flat block in IHP SG13G2 with a 115 MHz core clock, an AHB-Lite register port on a 100 MHz fabric clock, three AXI4 masters and 14 SRAMs.
+
+![placed layout](runs/placed.png)
+
+The picture shows the detailed-placed design: caches in the south corners, band banks in the two side columns, line buffers north middle.
+
+## Status
+
+Figures from commit 66d3b7c unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates; nothing has been routed or signed off yet.
+
+| target (the specification's) | limit | measured | run |
+|---|---|---|---|
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed WNS -0.018 ns, TNS -0.078 ns | runs/placement_repair.rst |
+| clk_fabric setup | 10.0 ns | placed WNS +3.53 ns | runs/placement_repair.rst |
+| hold at slow and fast corners | WNS >= 0 | placed -0.650 / -0.271 ns, before the clock tree and hold repair | runs/placement_repair.rst |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.16 ns (ideal clocks) | runs/placement_repair.rst |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | not built yet | |
+| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | in constraints/func.sdc; the early sign-off run passes sdc, constrained and exceptions | CI, `make signoff-early` |
+| outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt, commit 66d3b7c |
+| pin sides and macro orientation | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM | met | `make check-floorplan` |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not routed yet | flow/settings.tcl |
+| static IR drop | <= 3 % per rail | not analysed yet | |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload, commit 33a643c |
+| cells | about 33,000 | 80,956 synthesized, of them 4,774 buffers | doc/specification.rst, Sizes |
+| testbench, coverage | 90 % lines and branches | 12 of 12 runs pass; lines 100 %, branches 99.7 % | `make signoff-ci` on commit a3e959b |
+| mutants | 85 % of 30, 70 % of 20 control | 24 of 30 (80 %), 19 of 20 | `make signoff-ci` on commit a3e959b |
+| ECO | <= 200 cells, no flop | not started | |
+| sign-off | SIGNOFF PASS | not run on a layout | |
+
+## What is closed and what is open
+
+Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay (8.25 cycles per block before the cache RTL), the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench with its twelve runs, the collision loop's frozen reference and its EQY proof, constraints for both modes, and the flow through detailed placement with the placed timing within 5 % of the period.
+
+Open:
+
+- The design is 2.4 times the planned 33,000 cells. The compensator alone is 56,425 cells against 12,000, mostly its tag, run-number, window and queue flops (doc/specification.rst, Sizes).
+- Six mutants survive in the CI draw (24 of 30 caught against 26), so `make ci` fails its mutants check until the testbench catches more of them.
+- Nothing after placement has been run on this design: clock tree, hold repair, routing, GDS, IR drop, the sign-off run, and the ECO.
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file |
+| tb/ | self-checking top-level testbench |
+| model/ | bit-exact reference model, strip workload, cache replay |
+| tests/ | test cases, the collision loop's frozen reference and its EQY proof, own checks |
+| constraints/ | SDC for the modes func and shift |
+| flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
+| scripts/ | checks of the placed design and the clock tree |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | specification, interface specification, integration notes, design review |
+| runs/ | table of runs and run records |
+
+## Running
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
+
+Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, EQY, KLayout, Python 3 (standard library only), and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform files from `$FLOW_HOME`. Build output goes to `build/`.
