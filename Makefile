@@ -28,8 +28,9 @@ signoff-ci:
 signoff-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
 
-# the source checks and the flow run side by side
+# the mutant proofs get the machine to themselves before the flow starts
 ci:
-	$(MAKE) model-check loop-equivalence loop-equivalence-selftest tm2-spacing-selftest
-	$(MAKE) -j2 signoff-ci ci-place
+	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest
+	$(MAKE) signoff-ci
+	$(MAKE) ci-place
 	$(MAKE) signoff-early check-floorplan check-floorplan-selftest reset-x reset-x-selftest

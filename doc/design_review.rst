@@ -39,7 +39,7 @@ Findings
      - At block (0, 0) with a zero vector, luma row 0 and chroma row 0 (or luma rows 0 and 4) fell in one set. A line that a queued block needs is never replaced, so the first block deadlocked.
      - serious
      - The plane is a set index bit, and the sets are indexed by line column and row so that one block's lines never share a set.
-     - model-check over every fraction and position, the RTL assertion in every testbench run, heights run (zero vector at block (0, 0))
+     - model-replay (own sets checked over every vertical vector and the listed horizontal ones), the RTL assertion in every testbench run, collisions run (zero vector at block (0, 0))
    * - 6
      - When the windows entered a new line column each cache needed 8 new lines, 64 beats for both, arriving about 100 cycles after the first request. A lookahead sized to the read latency alone lost about 4 cycles per block.
      - serious
@@ -64,7 +64,7 @@ Findings
      - At LANES = 3 a block's 24 samples fill exactly 8 cycles, so any lane bubble costs throughput, and the unit estimates added to about 30,000 cells.
      - minor
      - LANES starts at 4 and is set within 3 to 5 after the first synthesis, nearest 33,000 cells. The estimate includes the hold cells.
-     - the first synthesis's cell count per unit, recorded in the run table. Not run yet.
+     - the first synthesis's cell count per unit (Quiraing-ECU specification, Sizes): LANES = 4, because LANES = 3 misses the block rate
    * - 11
      - Built from new cells, the ECO needs about 30 cells a bank, 240 in all, against the 200 allowed.
      - minor
@@ -74,7 +74,7 @@ Findings
      - Vector bursts of 128 bytes crossed 4 KB boundaries at bases that are multiples of 64 only. From VEC_BASE 0x10000040 the burst at 0x10000FC0 runs to 0x1000103F.
      - serious
      - Vector bursts of 8 beats (64 bytes) that start on 64-byte boundaries.
-     - workload run with VEC_BASE 0x10000040, AXI 4 KB check in every run
+     - stalls run with seed 1 (VEC_BASE 0x10000040), AXI 4 KB check in every run
    * - S2
      - A core reset in mid-frame left AXI transfers outstanding at the fabric. Their late responses were taken as part of the next frame.
      - serious
@@ -96,7 +96,7 @@ Findings
      - Band slots in the loop's cycle table. One grant gives the filler port B at edge 0 and port A at edge 2, and the projector leaves that slot empty.
      - the projector's loop test, workload run, collisions run
 
-The covering runs are the testbench runs, the model's checks (make model-check), the cache replay (make model-replay), the floorplan check in CI and the flow runs named above. None of them has been run yet.
+The covering runs are the testbench runs, the model's checks (make model-check), the cache replay (make model-replay), the floorplan check in CI and the flow runs named above. All of them pass on the current design except the items marked as not run, which need the clock tree, routing or the ECO.
 
 Points settled by the specification
 -----------------------------------

@@ -269,7 +269,7 @@ No chain ends on the first stage of a synchronizer. The clock gates take TE from
 Floorplan
 ---------
 
-The macros take 2.00 mm2 and the cells an estimated 0.65 mm2, with a sixth of the cells being scan flops of about 64 um2. At a starting utilization of 53 %, macros included, the core is 2.65 / 0.53 = 5.00 mm2, which at 1.5:1 gives about 2,740 x 1,830 um (2,739 x 1,826 um). The outline is derived again from the first synthesis's cell area.
+The plan took the macros at 2.00 mm2 and the cells at an estimated 0.65 mm2, which at a starting utilization of 53 %, macros included, gave a core of 2.65 / 0.53 = 5.00 mm2, about 2,740 x 1,830 um at 1.5:1. The floorplan script derives the outline from the cell area after scan replacement instead. With the first synthesis that is 1.81 mm2 of cells, so the core is (1.81 + 2.00) / 0.53 = 7.18 mm2, or 3,286.6 x 2,184.8 um at 1.5:1 (build/flow/reports/floorplan.txt).
 
 =========================================== ========================================================================================
 region                                      contents
@@ -285,7 +285,7 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column is 463 + 300 + 1,060 = 1,823 um, against a core height of about 1,826 um. If it does not fit, the floorplan changes before the utilization does.
+Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 
 ===== ====================================================================================== =====
 edge  pins                                                                                   count
@@ -305,12 +305,12 @@ Power grid
 layer     direction  use
 ========= ========== ===============================================================
 Metal1    horizontal standard cell rails
-Metal5    horizontal straps, crossing the SRAMs' vertical Metal4 supply pins
+Metal5    horizontal straps over the SRAMs, crossing their vertical Metal4 supply pins
 TopMetal1 vertical   straps, which are the block's supply pins
 TopMetal2            not used in the block (the chip's horizontal grid)
 ========= ========== ===============================================================
 
-Signals route on Metal1 to Metal5. The SRAMs' VDD, VDDARRAY and VSS pins are vertical Metal4 stripes, so the horizontal Metal5 straps cross and connect to them. A rotated SRAM would turn its stripes parallel to the straps, so no SRAM is rotated. VDD and VDDARRAY are one net.
+Signals route on Metal1 to Metal5. The rails join the TopMetal1 straps through via stacks. The SRAMs' VDD, VDDARRAY and VSS pins are vertical Metal4 stripes, so horizontal Metal5 straps laid over each SRAM cross and connect to them, and join the TopMetal1 straps above. Over the standard cells there is no Metal5 strap, because a strap there lies along the rails and its vias would close Metal2 to Metal4 under it (runs, Power grid: Metal5 straps and the rails). A rotated SRAM would turn its stripes parallel to the straps, so no SRAM is rotated. VDD and VDDARRAY are one net.
 
 Static IR drop must stay within 3 % of the supply on each rail, with the block fed where the chip's TopMetal2 grid crosses the TopMetal1 straps. The strap pitches are set by the power grid run, which has not been run yet.
 

@@ -23,3 +23,27 @@ check_power_grid         not reached           VDD and VSS connected
 ======================== ===================== ======================
 
 Static IR drop was not analysed in this run. The strap widths and pitches are not yet tied to a power figure, and the drop must be measured by sign-off on the routed design.
+
+Metal5 straps over the srams only
+---------------------------------
+
+A trial of the clock tree and global route on the placed design stopped global route with GRT-0116 and an overflow of 52,200, 85 % of it in gcells with no vertical capacity left. The Metal1 to Metal5 via arrays run the whole length of each strap, and their landing bars close Metal2 and Metal4 along it. Removing only the Metal1 to Metal5 connection brought PDN-0179 back, because the straps then block the rails' stacks to TopMetal1.
+
+The grid now has no Metal5 in the standard cell area. The rails reach TopMetal1 directly, as in the platform's own grid, and horizontal Metal5 straps (2 um at a 20 um pitch) are laid only over the srams, where they join the srams' Metal4 supply pins to TopMetal1.
+
+.. code-block:: text
+
+   [INFO PDN-0001] Inserting grid: sram - u_projector.g_bank\[7\].u_loop.u_bank.u_macro
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+======================== ============================ ============================
+item                     strap over each rail         srams only
+======================== ============================ ============================
+Metal5 straps            over the whole core          over the 14 srams
+Metal1 to Metal5 vias    along every strap            none
+pdngen                   done                         done, no channel warning
+global route             overflow 52,200 (trial)      not run yet
+======================== ============================ ============================
+
+Static IR drop has still not been analysed.
