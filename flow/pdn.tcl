@@ -17,21 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 
-# each Metal5 strap lies over a rail of its own net, and the straps of the two
-# nets are an odd number of rows apart, so no strap covers a rail of the other net
-# and cuts it off from TopMetal1
-set row_height 3.78
-set strap_offset [expr {4 * $row_height - $strap_metal5_width / 2}]
-set strap_spacing [expr {9 * $row_height - $strap_metal5_width}]
-add_pdn_stripe -grid core -layer Metal5 -width $strap_metal5_width -pitch $strap_metal5_pitch -offset $strap_offset -spacing $strap_spacing
+# the rails reach TopMetal1 through via stacks under each TopMetal1 strap. Metal5
+# straps run only over the srams: over the cells they would lie along the rails and
+# either take the rails' via arrays, which close Metal2 to Metal4 for the strap's
+# whole length, or block the rails' stacks to TopMetal1 (PDN-0179).
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch -offset [expr {$strap_top_pitch / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# the srams' supply pins run upright on Metal4 and take the Metal5 straps above them
+# the srams' supply pins run upright on Metal4 and take horizontal Metal5 straps,
+# which join the TopMetal1 straps above
 define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $strap_metal5_width -pitch $strap_metal5_pitch -offset $strap_metal5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 

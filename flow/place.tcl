@@ -12,6 +12,10 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
   read_liberty -corner fast $lib
 }
 read_sdc $::env(FLOW_SDC)
+
+# scan_en and scan_mode stay free in the flow, so that repair buffers their nets
+# and shift paths get hold repair; sign-off holds them by case analysis per mode
+unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -140,6 +144,71 @@ foreach {domain first count} $chain_plan {
 }
 close $file
 puts [exec cat $reports/scan_chains.txt]
+
+# one tie cell for every few loads, within the kit's fanout limit
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */[join $tie /]] 0]
+}
+
+# spare gates in the bank channels for the functional change, inputs tied low.
+# A tie cell serves two gates, to stay within the kit's fanout limit of 8.
+set db [ord::get_db]
+set spare_masters {}
+foreach name $spare_cells {
+  lappend spare_masters [$db findMaster $name]
+}
+set tie_master [$db findMaster [lindex $tie_low 0]]
+set tie_pin [lindex $tie_low 1]
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [lindex $macro_masters 0] || [$inst getOrient] ne "R0"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend channels [list [$box xMin] [expr {[$box yMin] - round($macro_channel * $dbu)}] [$box xMax] [$box yMin]]
+}
+if {[llength $channels] != 4} {
+  error "expected 4 bank channels, found [llength $channels]"
+}
+set spare_count 0
+set tie_nets {}
+set spare_insts {}
+foreach channel [lsort -integer -index 0 [lsort -integer -index 1 $channels]] {
+  lassign $channel x0 y0 x1 y1
+  set channel_index [expr {$spare_count / $spares_per_channel}]
+  set step [expr {($x1 - $x0) / ($spares_per_channel + 1)}]
+  set y [expr {($y0 + $y1) / 2}]
+  for {set index 0} {$index < $spares_per_channel} {incr index} {
+    set x [expr {$x0 + ($index + 1) * $step}]
+    if {$index % 2 == 0} {
+      set tie [odb::dbInst_create $block $tie_master spare_tie_${channel_index}_$index]
+      set tie_net [odb::dbNet_create $block spare_tie_${channel_index}_$index]
+      [$tie findITerm $tie_pin] connect $tie_net
+      lappend tie_nets $tie_net
+      $tie setLocation $x [expr {$y + round(5 * $dbu)}]
+      $tie setPlacementStatus PLACED
+      lappend spare_insts $tie
+    }
+    set master [lindex $spare_masters [expr {$index % [llength $spare_masters]}]]
+    set spare [odb::dbInst_create $block $master spare_${channel_index}_$index]
+    foreach term [$spare getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $tie_net
+      }
+    }
+    $spare setLocation $x $y
+    $spare setPlacementStatus PLACED
+    lappend spare_insts $spare
+    incr spare_count
+  }
+}
+
+# supplies first, since global_connect leaves dont_touch instances alone
+global_connect
+foreach object [concat $spare_insts $tie_nets] {
+  $object setDoNotTouch 1
+}
+puts "spare gates $spare_count in [llength $channels] bank channels"
 
 write_db $build/5_gpl.odb
 

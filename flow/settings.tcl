@@ -62,7 +62,8 @@ set max_signal_layer Metal5
 # power grid
 set rail_width 0.44
 set strap_metal5_width 2.0
-set strap_metal5_pitch 75.6
+set strap_metal5_pitch 20.0
+set strap_metal5_offset 5.0
 set strap_top_width 10.0
 set strap_top_pitch 120.0
 
@@ -71,3 +72,6 @@ set place_density 0.60
 set place_timing_driven 1
 set place_setup_margin 0.0
 set place_repair_passes 20
+set spares_per_channel 42
+set tie_separation 5.0
+set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_nand2_1}
