@@ -8,36 +8,37 @@ The picture shows the detailed-placed design: caches in the south corners, band 
 
 ## Status
 
-Figures from commit 66d3b7c unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates; nothing has been routed or signed off yet.
+Figures from commit 46c4816 unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates. Nothing has been routed or signed off yet.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed WNS -0.018 ns, TNS -0.078 ns | runs/placement_repair.rst |
-| clk_fabric setup | 10.0 ns | placed WNS +3.53 ns | runs/placement_repair.rst |
-| hold at slow and fast corners | WNS >= 0 | placed -0.650 / -0.271 ns, before the clock tree and hold repair | runs/placement_repair.rst |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.16 ns (ideal clocks) | runs/placement_repair.rst |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | not built yet | |
-| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | in constraints/func.sdc; the early sign-off run passes sdc, constrained and exceptions | CI, `make signoff-early` |
-| outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt, commit 66d3b7c |
-| pin sides and macro orientation | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM | met | `make check-floorplan` |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not routed yet | flow/settings.tcl |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed WNS -0.034 ns, TNS -0.383 ns | runs/spares_and_ties.rst |
+| clk_fabric setup | 10.0 ns | placed WNS +4.18 ns | build/flow/reports/place_timing.txt |
+| hold at slow and fast corners | WNS >= 0 | placed -0.677 / -0.282 ns, before the clock tree and hold repair | build/flow/reports/place_timing.txt |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.27 ns (ideal clocks) | runs/spares_and_ties.rst |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | not built on this placement | runs/clock_tree.rst (trials only) |
+| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | in constraints/func.sdc; the early sign-off run passes sdc, constrained and exceptions | `make signoff-early` |
+| outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt |
+| pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not routed yet | flow/settings.tcl, flow/pdn.tcl |
 | static IR drop | <= 3 % per rail | not analysed yet | |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload, commit 33a643c |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload, commit 0080a21 |
 | cells | about 33,000 | 80,956 synthesized, of them 4,774 buffers | doc/specification.rst, Sizes |
-| testbench, coverage | 90 % lines and branches | 12 of 12 runs pass; lines 100 %, branches 99.7 % | `make signoff-ci` on commit a3e959b |
-| mutants | 85 % of 30, 70 % of 20 control | 24 of 30 (80 %), 19 of 20 | `make signoff-ci` on commit a3e959b |
+| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; lines 100 %, branches 99.7 % | runs/mutants.rst, commit 0080a21 |
+| mutants | 85 % of 30, 70 % of 20 control | 26 of 30 and 17 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | runs/mutants.rst, commit 0080a21 |
+| collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions | runs/loop_equivalence.rst |
 | ECO | <= 200 cells, no flop | not started | |
 | sign-off | SIGNOFF PASS | not run on a layout | |
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay (8.25 cycles per block before the cache RTL), the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench with its twelve runs, the collision loop's frozen reference and its EQY proof, constraints for both modes, and the flow through detailed placement with the placed timing within 5 % of the period.
+Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay (8.25 cycles per block before the cache RTL), the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench with its twelve runs, the collision loop's frozen reference and its EQY proof, constraints for both modes, and the flow through detailed placement with the placed timing within 5 % of the period and spare gates in the bank channels.
 
 Open:
 
-- The design is 2.4 times the planned 33,000 cells. The compensator alone is 56,425 cells against 12,000, mostly its tag, run-number, window and queue flops (doc/specification.rst, Sizes).
-- Six mutants survive in the CI draw (24 of 30 caught against 26), so `make ci` fails its mutants check until the testbench catches more of them.
-- Nothing after placement has been run on this design: clock tree, hold repair, routing, GDS, IR drop, the sign-off run, and the ECO.
+- The design is 2.4 times the planned 33,000 cells. The compensator alone is 56,425 cells against 12,000, mostly its tag, run-number, window and queue flops (doc/specification.rst, Sizes). Placement adds 19,072 tie-high cells for the reset pins of flops without reset.
+- The mutant check passes with no margin on the draw that CI uses (26 of 30). The four survivors change only power or internal state that no port shows (runs/mutants.rst).
+- Nothing after placement has been run on this placement: clock tree, hold repair, routing, GDS, IR drop, the sign-off run and the ECO. Trials of the clock tree on an earlier placement gave 2.59 to 3.26 ns of insertion delay (runs/clock_tree.rst), over the 3.0 ns limit.
 
 ## Layout of the repository
 
