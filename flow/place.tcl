@@ -182,7 +182,7 @@ foreach channel [lsort -integer -index 0 [lsort -integer -index 1 $channels]] {
     set x [expr {$x0 + ($index + 1) * $step}]
     if {$index % 2 == 0} {
       set tie [odb::dbInst_create $block $tie_master spare_tie_${channel_index}_$index]
-      set tie_net [odb::dbNet_create $block spare_tie_${channel_index}_$index]
+      set tie_net [odb::dbNet_create $block spare_low_${channel_index}_$index]
       [$tie findITerm $tie_pin] connect $tie_net
       lappend tie_nets $tie_net
       $tie setLocation $x [expr {$y + round(5 * $dbu)}]
