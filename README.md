@@ -27,6 +27,9 @@ Figures from commit 46c4816 unless a row names another run. "Placed" means after
 | testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; lines 100 %, branches 99.7 % | runs/mutants.rst, commit 0080a21 |
 | mutants | 85 % of 30, 70 % of 20 control | 26 of 30 and 17 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | runs/mutants.rst, commit 0080a21 |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions | runs/loop_equivalence.rst |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift, 2,446 and 776 flops long | runs/own_checks_placed.rst |
+| no control output unknown after reset (own check) | none | none on the RTL and the synthesized netlist | runs/own_checks_placed.rst |
+| gate-level testbench | every run on both netlists | 12 of 12 on the synthesized netlist; no final netlist yet | runs/own_checks_placed.rst |
 | ECO | <= 200 cells, no flop | not started | |
 | sign-off | SIGNOFF PASS | not run on a layout | |
 
