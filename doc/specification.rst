@@ -269,7 +269,7 @@ No chain ends on the first stage of a synchronizer. The clock gates take TE from
 Floorplan
 ---------
 
-The plan took the macros at 2.00 mm2 and the cells at an estimated 0.65 mm2, which at a starting utilization of 53 %, macros included, gave a core of 2.65 / 0.53 = 5.00 mm2, about 2,740 x 1,830 um at 1.5:1. The floorplan script derives the outline from the cell area after scan replacement instead. With the first synthesis that is 1.81 mm2 of cells, so the core is (1.81 + 2.00) / 0.53 = 7.18 mm2, or 3,286.6 x 2,184.8 um at 1.5:1 (build/flow/reports/floorplan.txt).
+The first estimate took the macros at 2.00 mm2 and the cells at 0.65 mm2, which at a starting utilization of 53 %, macros included, gave a core of 2.65 / 0.53 = 5.00 mm2, about 2,740 x 1,830 um at 1.5:1. The floorplan script derives the outline from the cell area after scan replacement instead. With the first synthesis that is 1.81 mm2 of cells, so the core is (1.81 + 2.00) / 0.53 = 7.18 mm2, or 3,286.6 x 2,184.8 um at 1.5:1 (build/flow/reports/floorplan.txt).
 
 =========================================== ========================================================================================
 region                                      contents
@@ -351,7 +351,7 @@ crossings        400        287                       281
 total            30,200     80,956                    20,344
 ================ ========== ========================= =======
 
-The first synthesis (flow/synth.tcl with clock gates inferred for shared enables, LANES = 4, before scan replacement) gives 80,956 cells, of which 4,774 are buffers that the scan stage removes again. Without the inferred clock gates every held register costs a feedback mux, and the same RTL gave 121,786 cells. The compensator alone is 4.7 times its estimate. Its flops are the tags and run numbers of both caches (4,352), the window buffers (2,560), the lookahead queue (1,376), the fill buffers (1,104) and the lanes (1,128). The estimate of the plan did not count the run numbers, the read groups or a lookahead of 32 blocks, which the cache replay showed to be needed for 9 cycles per block.
+The first synthesis (flow/synth.tcl with clock gates inferred for shared enables, LANES = 4, before scan replacement) gives 80,956 cells, of which 4,774 are buffers that the scan stage removes again. Without the inferred clock gates every held register costs a feedback mux, and the same RTL gave 121,786 cells. The compensator alone is 4.7 times its estimate. Its flops are the tags and run numbers of both caches (4,352), the window buffers (2,560), the lookahead queue (1,376), the fill buffers (1,104) and the lanes (1,128). The estimate did not count the run numbers, the read groups or a lookahead of 32 blocks, which the cache replay showed to be needed for 9 cycles per block.
 
 LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80,106 cells in the same synthesis, 850 fewer) but misses the block rate (9.47 cycles per block in the workload run), because 24 samples then fill the 8 read cycles exactly. LANES = 5 gains nothing over 4 (8.82 against 8.84). LANES is therefore 4, the value nearest 33,000 cells that meets the rate. The design stays well above the planned 33,000 cells, and this is listed as open in the README.
 

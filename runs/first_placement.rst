@@ -19,7 +19,7 @@ others              22        4        400
 total               121,808   20,344   3,935,420
 =================== ========= ======== ===========
 
-The areas are at the slow corner and include each unit's SRAMs and ABC's buffers, of which the scan stage removed 10,066 again (RSZ-0026). The plan expected about 33,000 cells for the block and 12,000 for the compensator. The cell area after scan replacement is 2.09 mm2 against the planned 0.65 mm2, so the outline derived at 53% grew from 5.0 mm2 to 7.7 mm2:
+The areas are at the slow corner and include each unit's SRAMs and ABC's buffers, of which the scan stage removed 10,066 again (RSZ-0026). The estimate was about 33,000 cells for the block and 12,000 for the compensator. The cell area after scan replacement is 2.09 mm2 against the planned 0.65 mm2, so the outline derived at 53% grew from 5.0 mm2 to 7.7 mm2:
 
 .. code-block:: text
 
