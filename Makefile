@@ -9,6 +9,7 @@ include tb/bench.mk
 include tests/equivalence.mk
 include tests/checks.mk
 include flow/flow.mk
+include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/quiraing_ecu.toml
 

@@ -1,0 +1,612 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $build/6_dpl.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# clock nets are routed on Metal4 and Metal5, so they are estimated there
+set_wire_rc -clock -layers $clock_wire_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+proc location_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc loads_of {output} {
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# latest arrival of a rising clock at a pin, at one corner
+proc clock_arrival {pin corner} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner clock]} {
+      continue
+    }
+    if {$path_corner ne $corner} {
+      continue
+    }
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# buffers every step from one point to the first of the given loads, built from
+# the loads back so that the first buffer made drives them
+proc repeat_to {loads from_x from_y cell step name} {
+  set tail [sta::sta_to_db_pin [lindex $loads 0]]
+  lassign [location_of $tail] to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil($distance / $step)))}]
+  set last ""
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {($index - 0.5) / $count}]
+    set x [expr {$from_x + $fraction * ($to_x - $from_x)}]
+    set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
+    insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set buffer [[[$tail getNet] getFirstOutput] getInst]
+    if {$last eq ""} {
+      set last $buffer
+    }
+    set tail [$buffer findITerm A]
+    set loads [get_pins [$buffer getName]/A]
+  }
+  return $last
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::clock_gate_cell}]
+}
+
+proc mean_arrival {pins} {
+  return [lindex [arrival_range $pins] 0]
+}
+
+# mean and latest arrival over a set of clock pins, at the slow corner
+proc arrival_range {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin slow]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $latest]
+}
+
+# unit and lane gates of the rtl in a row at the core centre; the gates that
+# synthesis inferred stay beside their registers
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [string match *u_cell [$inst getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+set gates [lmap name [lsort $gates] {$block findInst $name}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set x [expr {$centre_x - ([llength $gates] - 1) * $clock_gate_spacing / 2.0}]
+foreach gate $gates {
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($centre_y + $row_height) * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set x [expr {$x + $clock_gate_spacing}]
+}
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
+# the sram clock pins leave the tree and get their own branches after it
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [sta::is_clock $pin]} {
+      dict lappend sram_pins [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "sram clock pins detached from [dict size $sram_pins] macros"
+
+# root buffer at the core centre, fed from the port through repeaters
+insert_buffer -net clk_core -buffer_cell $clock_root_buffer -location [list $centre_x $centre_y] \
+  -buffer_name clock_root -net_name clock_root_net
+set root [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
+lassign [location_of [lindex [[$block findNet clk_core] getITerms] 0]] root_x root_y
+set port_box [[$block findBTerm clk_core] getBBox]
+repeat_to [get_pins [$root getName]/A] [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}] $clock_root_buffer $clock_repeater_distance clock_port
+
+# the root drives the unit gates and one driver for everything behind no rtl gate
+set ungated {}
+foreach iterm [loads_of [$root findITerm X]] {
+  if {[$iterm getInst] ni $gates} {
+    lappend ungated [pin_of $iterm]
+  }
+}
+insert_buffer -load_pins $ungated -buffer_cell $clock_branch_driver -location [list $root_x $root_y] \
+  -buffer_name clock_ungated -net_name clock_ungated_net
+set ungated_net [[sta::sta_to_db_pin [lindex $ungated 0]] getNet]
+set ungated_driver [[$ungated_net getFirstOutput] getInst]
+set tree_nets [list [$ungated_net getName]]
+
+# each rtl gate drives one buffer beside it, which heads its tree. The lane gates
+# leave the compensator's tree and hang on that buffer after it is built.
+set lane_gates {}
+foreach gate $gates {
+  set driver [$gate findITerm GCLK]
+  set loads {}
+  foreach iterm [loads_of $driver] {
+    if {[$iterm getInst] in $gates} {
+      dict lappend lane_gates [$gate getName] [$iterm getInst]
+      $iterm disconnect
+    } else {
+      lappend loads [pin_of $iterm]
+    }
+  }
+  insert_buffer -load_pins $loads -buffer_cell $clock_branch_driver -location [location_of $driver] \
+    -buffer_name clock_gate_buffer -net_name clock_gate_net
+  lappend tree_nets [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
+}
+lappend tree_nets clk_fabric
+
+# an inferred gate whose registers spread far gets a clone for each part of
+# them, split at the median of the longer side, because its one deep tree made
+# those registers the latest of the design
+proc spread_of {entries} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_sinks {entries} {
+  lassign [spread_of $entries] width height
+  if {$width + $height <= $::gate_clone_span || [llength $entries] <= $::clock_cluster_size} {
+    return [list $entries]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst] || $inst in $gates} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set entries [lmap iterm [loads_of $output] {concat [location_of $iterm] [list $iterm]}]
+  if {![llength $entries]} {
+    continue
+  }
+  set parts [split_sinks $entries]
+  foreach part [lrange $parts 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$clones]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block [$inst getName]_clone${clones}_clock]
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $part {
+      lassign $entry x y iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {round($sum_x / [llength $part] * $dbu)}] [expr {round($sum_y / [llength $part] * $dbu)}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+global_connect
+puts "inferred gate clones $clones"
+
+# registers on a tree net without a gate of their own get a weak driver for every
+# small cluster, so that every register sits one gate-like stage below its tree
+proc cluster_registers {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [is_gate [$iterm getInst]]} {
+      continue
+    }
+    lassign [location_of $iterm] x y
+    set key [list [expr {int($x / $::register_cluster_pitch)}] [expr {int($y / $::register_cluster_pitch)}]]
+    dict lappend cells $key [list $x $y [pin_of $iterm]]
+  }
+  set nets {}
+  dict for {key members} $cells {
+    set members [lsort -real -index 0 $members]
+    set count [expr {int(ceil([llength $members] / double($::register_cluster_size)))}]
+    set size [expr {int(ceil([llength $members] / double($count)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set loads [lmap member $group {lindex $member 2}]
+      insert_buffer -load_pins $loads -buffer_cell $::register_cluster_driver \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name clock_cluster -net_name clock_cluster_net
+      lappend nets [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
+    }
+  }
+  return $nets
+}
+
+# trees on every net below the root: rtl gate buffers, the ungated driver, the
+# fabric clock, each inferred gate and each register cluster
+foreach net_name [lrange $tree_nets 0 end] {
+  lappend tree_nets {*}[cluster_registers [$block findNet $net_name]]
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && $inst ni $gates} {
+    set net [[$inst findITerm GCLK] getNet]
+    lappend tree_nets [$net getName]
+  }
+}
+puts "clock tree nets [llength $tree_nets]"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# the tool moves the driver of each tree towards its sinks, so the gate buffers
+# and the ungated driver go back beside the root
+foreach gate $gates {
+  set buffer [[lindex [loads_of [$gate findITerm GCLK]] 0] getInst]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+$ungated_driver setLocation {*}[$root getLocation]
+$ungated_driver setPlacementStatus PLACED
+
+# lane gates back on the compensator's gate buffer, beside its tree
+proc gate_buffer_net {gate} {
+  set buffer [[lindex [loads_of [$gate findITerm GCLK]] 0] getInst]
+  return [[$buffer findITerm X] getNet]
+}
+dict for {name lanes} $lane_gates {
+  set net [gate_buffer_net [$block findInst $name]]
+  foreach lane $lanes {
+    [$lane findITerm CLK] connect $net
+  }
+}
+
+# sram branches leave the gate buffers ahead of the trees, one trunk for the
+# macros on each side of the core and one buffer for each macro
+set groups {}
+dict for {name pins} $sram_pins {
+  set inst [$block findInst $name]
+  set gate [[[$block findNet [lindex $pins 0 1]] getFirstOutput] getInst]
+  set net [gate_buffer_net $gate]
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+  set box [$inst getBBox]
+  set side [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $centre_x ? "west" : "east"}]
+  dict lappend groups [list [$net getName] $side] $name
+}
+set branch_ends {}
+dict for {group names} $groups {
+  set net [$block findNet [lindex $group 0]]
+  set macro_loads {}
+  foreach name $names {
+    set loads {}
+    foreach pin [dict get $sram_pins $name] {
+      lappend loads [get_pins $name/[lindex $pin 0]]
+    }
+    insert_buffer -load_pins $loads -buffer_cell $sram_branch_buffer \
+      -location [location_of [sta::sta_to_db_pin [lindex $loads 0]]] -buffer_name sram_clock -net_name sram_clock_net
+    set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    dict set branch_ends $name [[$buffer findITerm X] getNet]
+    lappend macro_loads [get_pins [$buffer getName]/A]
+  }
+  lassign [location_of [$net getFirstOutput]] from_x from_y
+  repeat_to $macro_loads $from_x $from_y $sram_branch_buffer $sram_branch_distance sram_trunk
+}
+
+# the tool leaves a few tree nets with up to 16 loads, so each group of eight
+# loads, taken from west to east, gets a buffer of its own
+proc split_fanout {net} {
+  set loads [lsort -real -index 0 [lmap iterm [loads_of [$net getFirstOutput]] {list [lindex [location_of $iterm] 0] $iterm}]]
+  set count [expr {int(ceil([llength $loads] / double($::clock_max_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($count)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [location_of $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -load_pins [lmap iterm $group {pin_of $iterm}] -buffer_cell $::clock_root_buffer \
+      -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+      -buffer_name clock_split -net_name clock_split_net
+  }
+}
+set clock_masters [lmap name [concat $clock_buffers [list $clock_branch_driver $register_cluster_driver $clock_gate_cell]] {
+  [ord::get_db] findMaster $name
+}]
+set split 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ni $clock_masters} {
+    continue
+  }
+  set output [expr {[is_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+  if {[$output getNet] eq "NULL" || [llength [loads_of $output]] <= $clock_max_fanout || ![sta::is_clock [pin_of $output]]} {
+    continue
+  }
+  split_fanout [$output getNet]
+  incr split
+}
+puts "clock nets split for fanout: $split"
+detailed_placement
+estimate_parasitics -placement
+
+# the rtl gate upstream of a clk_core pin, the root, or nothing for clk_fabric
+proc branch_of {iterm} {
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[$iterm getNet] eq [[ord::get_db_block] findNet clk_core] ? "root" : ""}]
+    }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      if {$inst in $::gates} {
+        return [$inst getName]
+      }
+      set iterm [$inst findITerm CLK]
+    } else {
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL"} {
+        return ""
+      }
+    }
+  }
+}
+
+# balance the branches: each rtl gate's registers and those behind none
+set branches {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set branch [branch_of $iterm]
+  if {$branch ne ""} {
+    dict lappend branches $branch $pin
+  }
+}
+set summary {}
+set target 0.0
+dict for {branch pins} $branches {
+  set target [expr {max($target, [mean_arrival $pins])}]
+}
+
+# pad each early branch at the head of its tree, behind the sram branches, but
+# never past the insertion delay limit less a margin for the routed wires
+dict for {branch pins} $branches {
+  if {$branch eq "root"} {
+    set heads [list [$ungated_driver findITerm A]]
+  } else {
+    set heads {}
+    set net [gate_buffer_net [$block findInst $branch]]
+    foreach iterm [loads_of [$net getFirstOutput]] {
+      if {![string match sram_* [[$iterm getInst] getName]] && ![is_gate [$iterm getInst]]} {
+        lappend heads $iterm
+      }
+    }
+  }
+  set added 0
+  while {1} {
+    lassign [arrival_range $pins] mean latest
+    if {$mean >= $target - $balance_tolerance || $latest + $clock_pad_delay > $insertion_delay_limit - $insertion_margin} {
+      break
+    }
+    set driver [[[lindex $heads 0] getNet] getFirstOutput]
+    insert_buffer -load_pins [lmap iterm $heads {pin_of $iterm}] -buffer_cell $clock_pad_buffer \
+      -location [location_of $driver] -buffer_name clock_pad -net_name clock_pad_net
+    set heads [list [[[[[lindex $heads 0] getNet] getFirstOutput] getInst] findITerm A]]
+    incr added
+  }
+  lappend summary [format "branch %-46s %5d registers, mean %.3f ns, %d pad buffers" $branch [llength $pins] $mean $added]
+}
+
+# registers that capture each sram's read data, found through at most a few
+# gates so that a register placed straight at the pins is found first
+proc capture_clock_pins {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set registers {}
+  for {set depth 0} {$depth < $::capture_search_depth && ![llength $registers]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT"} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} {
+          continue
+        } elseif {[$master isSequential]} {
+          lappend registers [[$load getInst] getName]
+        } else {
+          foreach output [[$load getInst] getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  set pins {}
+  foreach name [lsort -unique $registers] {
+    foreach pin [get_pins -quiet $name/*] {
+      if {[sta::is_clock $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc sram_lead {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set captures [capture_clock_pins $inst]
+  if {![llength $captures]} {
+    return ""
+  }
+  set mean [mean_arrival $captures]
+  set latest 0.0
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [$iterm getIoType] eq "INPUT" && [sta::is_clock $pin]} {
+      set latest [expr {max($latest, [clock_arrival $pin slow])}]
+    }
+  }
+  return [expr {$mean - $latest}]
+}
+
+# delay cells at each sram until it leads its capture registers by no more than
+# the window allows, and a cell that overshoots is swapped for the next smaller one
+dict for {name end_net} $branch_ends {
+  set lead [sram_lead $name]
+  if {$lead eq ""} {
+    lappend summary "$name has no capture register, branch left as built"
+    continue
+  }
+  while {$lead > $sram_lead_max} {
+    set driver [$end_net getFirstOutput]
+    lassign [location_of $driver] x y
+    insert_buffer -load_pins [lmap iterm [loads_of $driver] {pin_of $iterm}] -buffer_cell [lindex $sram_delay_cells 0] \
+      -location [list $x $y] -buffer_name sram_delay -net_name sram_delay_net
+    set delay_cell [[lindex [loads_of $driver] 0] getInst]
+    set end_net [[$delay_cell findITerm X] getNet]
+    set lead [sram_lead $name]
+    foreach smaller [lrange $sram_delay_cells 1 end] {
+      if {$lead >= $sram_lead_min} {
+        break
+      }
+      $delay_cell swapMaster [[ord::get_db] findMaster $smaller]
+      set lead [sram_lead $name]
+    }
+    if {$lead < $sram_lead_min} {
+      break
+    }
+  }
+  set note [expr {$lead < $sram_lead_min || $lead > $sram_lead_max ? ", outside $sram_lead_min to $sram_lead_max ns" : ""}]
+  lappend summary [format "%s leads its capture registers by %.3f ns%s" $name $lead $note]
+}
+detailed_placement
+
+# fanout of every net in the clock network
+set widest 0
+set widest_net ""
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]] eq ""} {
+    continue
+  }
+  if {![sta::is_clock [pin_of $driver]]} {
+    continue
+  }
+  set fanout [llength [loads_of $driver]]
+  if {$fanout > $widest} {
+    set widest $fanout
+    set widest_net [$net getName]
+  }
+}
+lappend summary "largest clock net fanout $widest ($widest_net)"
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# timing repair at both corners
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  lappend summary [format "%s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+}
+set file [open $reports/cts.txt w]
+puts $file [join $summary \n]
+close $file
+report_checks -path_delay max -scenes slow -format full_clock_expanded > $reports/cts_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded > $reports/cts_hold.txt
+puts [exec cat $reports/cts.txt]
+
+write_db $build/7_cts.odb

@@ -1,0 +1,41 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $build/9_droute.odb
+
+# plain fill only, since decap cells break M1.b
+filler_placement $fill_cells
+check_placement
+
+# supplies of every cell added since the grid
+global_connect
+set file [open $reports/finish.txt w]
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/finish_grid_$net.txt
+  puts $file "$net grid connected"
+}
+close $file
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# the technology's LEF paths count from the DEF's folder, or the stream loses its vias
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/sg13g2.lyt --output $build/final.lyt --reference-dir $build \
+  --lef-files $tech_lef $cell_lef {*}$macro_lefs --map-files $platform_dir/sg13g2.map
+set ::env(GDS_ALLOW_EMPTY) $empty_gds_cells
+exec klayout -zz -rd design_name=[[ord::get_db_block] getName] -rd in_def=$build/final.def \
+  -rd in_files=[join [concat [list $cell_gds_file] $sram_gds_files]] -rd seal_file= \
+  -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map=$platform_dir/sg13g2.map \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $reports/finish_stream.log
+foreach line [split [exec cat $reports/finish_stream.log] \n] {
+  if {[string match Warning:* $line] && ![string match "*purpose 'BLOCKAGE'*" $line]} {
+    error "stream: $line"
+  }
+}
+puts "final.gds [file size $build/final.gds] bytes"

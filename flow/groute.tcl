@@ -1,0 +1,59 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $build/7_cts.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# routing layers, with TopMetal1 left to the grid. The clock takes Metal4 and
+# Metal5, whose resistance is a quarter of the lower layers', as the tree assumed.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# a congested result is kept with its map, and the stage then fails
+set congestion_report $reports/groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations $groute_congestion_iterations -congestion_report_file $congestion_report \
+  -allow_congestion -verbose
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  write_db $build/8_groute_congested.odb
+  error "global route left overflow, see $congestion_report"
+}
+
+repair_antennas $antenna_diode -iterations $antenna_iterations
+check_placement
+check_antennas -report_file $reports/groute_antennas.txt
+
+# timing on global-route parasitics
+estimate_parasitics -global_routing
+set file [open $reports/groute.txt w]
+foreach corner {slow fast} {
+  puts $file [format "%s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+}
+close $file
+report_checks -path_delay max -scenes slow -format full_clock_expanded > $reports/groute_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded > $reports/groute_hold.txt
+puts [exec cat $reports/groute.txt]
+
+write_db $build/8_groute.odb
