@@ -106,11 +106,16 @@ proc place_sram {name x y orient} {
 
 # caches in the south corners, previous picture west, picture before east
 set upper_cache_y [expr {$core_y0 + $cache_height + $macro_channel}]
-set east_x [expr {$core_x1 - $cache_width}]
-place_sram [lindex $caches 0] $core_x0 $core_y0 MX
-place_sram [lindex $caches 1] $core_x0 $upper_cache_y R0
+# the cache pairs stand off the side edges, so that each channel opens at both
+# ends and the store's nets pass round the macros, which block Metal1 to Metal4
+set east_x [expr {$core_x1 - $cache_width - $cache_edge_gap}]
+place_sram [lindex $caches 0] [expr {$core_x0 + $cache_edge_gap}] $core_y0 MX
+place_sram [lindex $caches 1] [expr {$core_x0 + $cache_edge_gap}] $upper_cache_y R0
+odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] [expr {round(($core_x0 + $cache_edge_gap) * $dbu)}] [expr {round(($upper_cache_y + $cache_height) * $dbu)}]
+odb::dbBlockage_create $block [expr {round(($core_x1 - $cache_edge_gap) * $dbu)}] [expr {round($core_y0 * $dbu)}] [expr {round($core_x1 * $dbu)}] [expr {round(($upper_cache_y + $cache_height) * $dbu)}]
 place_sram [lindex $caches 2] $east_x $core_y0 MX
 place_sram [lindex $caches 3] $east_x $upper_cache_y R0
+set east_x [expr {$core_x1 - $cache_width}]
 
 # band banks in two columns at the north ends of the west and east sides
 set column_y $core_y1
@@ -169,8 +174,8 @@ foreach bterm [$block getBTerms] {
 set middle [expr {($core_x0 + $core_x1) / 2}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle 0] -pin_size {0.3 1.0} -force_to_die_boundary
 
-set south_x0 [expr {$core_x0 + $cache_width + $macro_halo}]
-set south_x1 [expr {$core_x1 - $cache_width - $macro_halo}]
+set south_x0 [expr {$core_x0 + $cache_edge_gap + $cache_width + $macro_halo}]
+set south_x1 [expr {$core_x1 - $cache_edge_gap - $cache_width - $macro_halo}]
 set west_y0 [expr {$core_y0 + $cache_pair_height + $macro_halo}]
 set west_y1 [expr {$column_y - $macro_halo}]
 set_io_pin_constraint -pin_names $south -region bottom:$south_x0-$south_x1

@@ -48,6 +48,7 @@ set core_utilization 0.53
 set aspect_ratio 1.5
 set die_margin 10.0
 set macro_channel 80.0
+set cache_edge_gap 40.0
 set macro_back_gap 20.0
 set macro_halo 10.0
 set west_pin_stretch 300.0
