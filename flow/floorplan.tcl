@@ -61,7 +61,7 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 
 # the macro stack of each side must fit, so the core grows taller at the same area
-set cache_pair_height [expr {2 * $cache_height + $macro_channel}]
+set cache_pair_height [expr {2 * $cache_height + $cache_channel}]
 set bank_column_height [expr {4 * $bank_height + 2 * $macro_channel + $macro_back_gap}]
 set stack_height [expr {$cache_pair_height + $west_pin_stretch + $bank_column_height}]
 if {$core_height < $stack_height} {
@@ -105,7 +105,7 @@ proc place_sram {name x y orient} {
 }
 
 # caches in the south corners, previous picture west, picture before east
-set upper_cache_y [expr {$core_y0 + $cache_height + $macro_channel}]
+set upper_cache_y [expr {$core_y0 + $cache_height + $cache_channel}]
 # the cache pairs stand off the side edges, so that each channel opens at both
 # ends and the store's nets pass round the macros, which block Metal1 to Metal4
 set east_x [expr {$core_x1 - $cache_width - $cache_edge_gap}]

@@ -49,6 +49,8 @@ set aspect_ratio 1.5
 set die_margin 10.0
 set macro_channel 80.0
 set cache_edge_gap 40.0
+# the cache channel mouth carries the read and write data of two srams, about 300 nets
+set cache_channel 120.0
 set macro_back_gap 20.0
 set macro_halo 10.0
 set west_pin_stretch 300.0

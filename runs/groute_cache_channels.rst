@@ -78,3 +78,27 @@ Not run
 -------
 
 Antenna repair, detailed route and the finish stage were not run on this placement. The scripts for those stages were not exercised.
+
+Cache pairs off the side edges, then a wider cache channel
+-----------------------------------------------------------
+
+The floorplan now stands each cache pair 40 um off the side edge (commit cdedfad). Placement, the clock tree and global route of that commit gave the same 617 of overflow as the trial, 343 of it between x = 700 and 900 um and y = 100 and 400 um, at the east end of the west pair where the channel opens to the core. The read and write data of the pair's two SRAMs (about 300 nets) all leave the 80 um channel there.
+
+The cache channel was then widened to 120 um (a setting of its own, cache_channel, the bank channels stay at 80 um). Global route of that floorplan finished with no overflow:
+
+.. code-block:: text
+
+   Total          4192004        951676           22.70%             0 /  0 /  0
+   [INFO GRT-0012] Found 0 antenna violations.
+   slow setup -0.697 ns (tns -185.106), hold -0.403 ns (tns -7.274)
+   fast setup 2.733 ns (tns 0.000), hold -0.304 ns (tns -9.359)
+
+========================================= ========= ========== =====================
+floorplan                                 overflow  setup WNS  hold WNS slow / fast
+========================================= ========= ========== =====================
+pairs flush with the edge, channel 80 um  1,691     -2.595     -0.162 / -0.112
+pairs 40 um off the edge, channel 80 um   617       not read   not read
+pairs 40 um off the edge, channel 120 um  0         -0.697     -0.403 / -0.304
+========================================= ========= ========== =====================
+
+The setup and hold figures use global-route parasitics, with no repair after global route yet. The worst setup path runs from rst_core_n through a chain of sg13g2_buf_1 that repair at placement left on the reset net. Detailed route was not started, because timing at global route is not yet nearly met. The clock tree of this run reaches 3.206 ns at the slow corner with global-route parasitics (727 flop clock pins over 3.0 ns), so its padding must come down before routing.
