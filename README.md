@@ -8,15 +8,15 @@ The picture shows the detailed-placed design: caches in the south corners, band 
 
 ## Status
 
-Figures from commit 46c4816 unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates. Nothing has been routed or signed off yet.
+Figures from commit d9388a2 unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates, "clock tree" after the tree and its repair with placement estimates, and "global route" with global-route parasitics and no repair there yet. Nothing has been detail-routed or signed off yet.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed WNS -0.034 ns, TNS -0.383 ns | runs/spares_and_ties.rst |
-| clk_fabric setup | 10.0 ns | placed WNS +4.18 ns | build/flow/reports/place_timing.txt |
-| hold at slow and fast corners | WNS >= 0 | placed -0.677 / -0.282 ns, before the clock tree and hold repair | build/flow/reports/place_timing.txt |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.27 ns (ideal clocks) | runs/spares_and_ties.rst |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.20 to 2.96 ns to flops, SRAMs 0.36 to 0.50 ns ahead, at the slow corner before routing | runs/clock_tree.rst, commit 5fc7699 |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed +0.039 ns; clock tree -0.161 ns (TNS -0.920); global route -0.697 ns (TNS -185) | runs/groute_cache_channels.rst |
+| clk_fabric setup | 10.0 ns | placed WNS +4.19 ns | build/flow/reports/place_timing.txt |
+| hold at slow and fast corners | WNS >= 0 | clock tree +0.045 / +0.045 ns; global route -0.403 / -0.304 ns | runs/groute_cache_channels.rst |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.63 ns (ideal clocks) | build/flow/reports/place_timing.txt |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.20 to 3.21 ns to flops (727 pins over), SRAMs 2.11 to 2.75 ns, with global-route parasitics; 2.96 ns worst on an earlier floorplan | runs/groute_cache_channels.rst, runs/clock_tree.rst |
 | port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | in constraints/func.sdc; the early sign-off run passes sdc, constrained and exceptions | `make signoff-early` |
 | outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
@@ -41,7 +41,7 @@ Open:
 
 - The design is 2.4 times the planned 33,000 cells. The compensator alone is 56,425 cells against 12,000, mostly its tag, run-number, window and queue flops (doc/specification.rst, Sizes). Placement adds 19,072 tie-high cells for the reset pins of flops without reset.
 - The mutant check passes with no margin on the draw that CI uses (26 of 30). The four survivors change only power or internal state that no port shows (runs/mutants.rst).
-- The clock tree meets 3.0 ns only on placement estimates (2.96 ns worst). Global route still overflows at the cache pairs (1,691 with the kept layer settings, 617 in a trial with the cache pairs 40 um off the side edges, which the floorplan now does). Detailed route, GDS, IR drop, the sign-off run and the ECO have not been run (runs/groute_cache_channels.rst).
+- Global route now finishes with no overflow (cache pairs 40 um off the side edges, 120 um cache channels), but timing at global route is not met (setup -0.697 ns, hold -0.403 ns, no repair there yet), and the clock tree reaches 3.21 ns against 3.0. Detailed route, GDS, IR drop, the sign-off run and the ECO have not been run (runs/groute_cache_channels.rst).
 
 ## Layout of the repository
 
