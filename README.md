@@ -43,6 +43,8 @@ Open:
 - The mutant check passes with no margin on the draw that CI uses (26 of 30). The four survivors change only power or internal state that no port shows (runs/mutants.rst).
 - Global route now finishes with no overflow (cache pairs 40 um off the side edges, 120 um cache channels), but timing at global route is not met (setup -0.697 ns, hold -0.403 ns, no repair there yet), and the clock tree reaches 3.21 ns against 3.0. Detailed route, GDS, IR drop, the sign-off run and the ECO have not been run (runs/groute_cache_channels.rst).
 
+The misses measured by the project's own scripts stand in signoff/pending (clock insertion delay, cell count). No sign-off run has been made on a layout yet, so the sign-off command's own misses are not listed there.
+
 ## Layout of the repository
 
 | path | contents |
