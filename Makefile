@@ -29,6 +29,21 @@ signoff-ci:
 signoff-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
 
+# every level from the sources to GDS, the project's own checks of what sign-off does
+# not measure, then the whole sign-off run; own misses are printed and fail the target
+# after the sign-off run has been made
+OWN_CHECKS := clock-tree-report scan-shift reset-x tm2-spacing
+
+signoff: finish power-sources
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if [ $$check = reset-x ]; then args="NETLIST=build/flow/final.v"; else args=""; fi; \
+	  $(MAKE) --no-print-directory $$check $$args || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS); status=$$?; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
+
 # the mutant proofs get the machine to themselves before the flow starts
 ci:
 	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest

@@ -1,6 +1,6 @@
 BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl
 
-.PHONY: cts groute droute finish clock-tree-report
+.PHONY: cts groute droute repair-routed finish clock-tree-report power-sources
 
 # clock tree, timing repair at both corners
 $(FLOW_BUILD)/7_cts.hash: flow-force flow/cts.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/6_dpl.odb
@@ -32,8 +32,18 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/9_droute.hash
 
 droute: $(FLOW_BUILD)/9_droute.odb
 
+# timing repair on extracted parasitics, and the changed nets routed again
+$(FLOW_BUILD)/10_repair.hash: flow-force flow/repair_routed.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/9_droute.odb
+	$(content_hash)
+
+$(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/10_repair.hash
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/repair_routed.tcl > $(FLOW_LOGS)/10_repair.log 2>&1 || (rm -f $@; tail -20 $(FLOW_LOGS)/10_repair.log; exit 1)
+
+repair-routed: $(FLOW_BUILD)/10_repair.odb
+
 # fill, final views and GDS
-$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/9_droute.odb
+$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_repair.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash
@@ -49,3 +59,10 @@ clock-tree-report: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_LOGS)
 	$(OPENROAD) scripts/clock_tree_report.tcl > $(FLOW_LOGS)/clock_tree_report.log 2>&1; \
 	  status=$$?; tail -n 20 $(FLOW_LOGS)/clock_tree_report.log; exit $$status
+
+# sign-off's feed points where the chip's TopMetal2 crosses the straps; the file is
+# committed, and rewritten here whenever the grid changes
+power-sources: $(FLOW_BUILD)/4_pdn.odb
+	PDN_DB=$(FLOW_BUILD)/4_pdn.odb SOURCES_FILE=signoff/power_sources.toml openroad -no_init -exit -threads 1 \
+	  scripts/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1 || { tail -5 $(FLOW_LOGS)/power_sources.log; exit 1; }
+	@tail -2 $(FLOW_LOGS)/power_sources.log

@@ -5,7 +5,7 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $build/9_droute.odb
+read_db $build/10_repair.odb
 
 # plain fill only, since decap cells break M1.b
 filler_placement $fill_cells

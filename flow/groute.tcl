@@ -37,15 +37,47 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "global route left overflow, see $congestion_report"
 }
 
+# global-route parasitics read about 0.6 ns worse than extraction, so setup is
+# repaired there to zero and no further
+set groute_setup_margin 0.0
+
+# repair on global-route parasitics: slew and capacitance first, then setup and
+# hold at both corners; each round legalises and reroutes only the nets it moved
+proc reroute_moved {name} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/groute_congestion_$name.rpt
+  if {[file exists $::reports/groute_congestion_$name.rpt] && [file size $::reports/groute_congestion_$name.rpt] > 0} {
+    write_db $::build/8_groute_congested.odb
+    error "global route after $name left overflow"
+  }
+}
+estimate_parasitics -global_routing
+set file [open $reports/groute.txt w]
+foreach corner {slow fast} {
+  puts $file [format "before repair: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+}
+close $file
+repair_design
+reroute_moved repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $groute_setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+reroute_moved repair_timing
+
 repair_antennas $antenna_diode -iterations $antenna_iterations
 check_placement
 check_antennas -report_file $reports/groute_antennas.txt
 
 # timing on global-route parasitics
 estimate_parasitics -global_routing
-set file [open $reports/groute.txt w]
+set file [open $reports/groute.txt a]
 foreach corner {slow fast} {
-  puts $file [format "%s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
+  puts $file [format "after repair: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \

@@ -1,4 +1,4 @@
-include = "signoff/quiraing_ecu.limits.toml"
+include = ["signoff/quiraing_ecu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -53,3 +53,34 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, released through reset_sync in each own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossings.config_ack_fabric", "u_crossings.status_ack_fabric", "u_frame_ctrl.busy", "u_frame_ctrl.config_req", "u_frame_ctrl.status_req"]
+reason = "request and acknowledge levels of the four-phase configuration and status handshakes, and the busy level, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_ctrl.status"]
+to = ["u_crossings.fabric_status"]
+reason = "the core holds the status word from its request until the acknowledge returns, and the fabric side loads it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossings.held_config"]
+reason = "the fabric side holds the committed configuration from its acknowledge until the request falls, and the core loads it on the synchronised acknowledge"
+
+# fixed fields of the AXI4 ports: single 16-byte writes, 64-byte read bursts on 64-byte boundaries
+[[allow]]
+what = "constant_output"
+names = ["pix_awburst", "pix_awsize", "pix_awlen", "pix_wstrb", "pix_wlast", "pix_awaddr[0]", "pix_awaddr[1]", "pix_awaddr[2]", "pix_awaddr[3]",
+         "ref_arburst", "ref_arsize", "ref_arlen", "ref_araddr[0]", "ref_araddr[1]", "ref_araddr[2]", "ref_araddr[3]", "ref_araddr[4]", "ref_araddr[5]",
+         "vec_arburst", "vec_arsize", "vec_arlen[4]", "vec_arlen[5]", "vec_arlen[6]", "vec_arlen[7]",
+         "vec_araddr[0]", "vec_araddr[1]", "vec_araddr[2]", "vec_araddr[3]", "vec_araddr[4]", "vec_araddr[5]"]
+reason = "the write port issues single 16-byte beats with every strobe set; both read ports issue INCR bursts of 8-byte (vector) and 16-byte (reference) beats aligned to 64 bytes"
+
+# AHB-Lite and AXI4 fields that the block does not act on
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hprot", "hmastlock", "htrans[0]", "vec_rresp[0]", "ref_rresp[0]", "pix_bresp[0]"]
+reason = "registers are whole words, every transfer is taken as a single access, IDLE and BUSY are told from NONSEQ and SEQ by htrans[1], and only the error bit of a response is acted on"

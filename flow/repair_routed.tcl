@@ -1,0 +1,147 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $droute_thread_count
+
+read_db $build/9_droute.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+
+# extracted parasitics, the same file at both corners
+proc extract_both {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+
+proc slack_summary {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+  }
+  return [join $lines \n]
+}
+
+extract_both 9_droute
+set summary [list [slack_summary routed]]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_setup.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_fast.txt
+
+# what each cell and net looked like before the repair
+set block [ord::get_db_block]
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set net_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set net_before([$net getName]) [lsort $pins]
+}
+
+# a small setup margin covers the difference between this extraction and sign-off's
+set routed_setup_margin 0.02
+
+# setup, then hold, on extracted parasitics; cells that were placed stay put and
+# only new and resized ones are legalised
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    set before [expr {[info exists cell_before([$inst getName])] ? $cell_before([$inst getName]) : ""}]
+    if {$before ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      set moved 1
+    }
+  }
+  if {$moved || ![info exists net_before($name)] || $net_before($name) ne [lsort $pins]} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/repair_routed_congestion.rpt
+lappend summary "cells added or resized [llength $changed_cells], nets rerouted [llength $touched]"
+
+detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas $antenna_diode -iterations 1
+  detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
+}
+set antennas [check_antennas -report_file $reports/repair_routed_antennas.txt]
+set violations [detailed_route_num_drvs]
+lappend summary "router violations $violations" "antenna violations $antennas"
+
+extract_both 10_repair
+lappend summary [slack_summary repaired]
+set file [open $reports/repair_routed.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/repaired_setup.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/repaired_hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/repaired_hold_fast.txt
+
+if {$violations > 0} {
+  write_db $build/10_repair_failed.odb
+  error "routing after the repair left $violations violations, see $reports/repair_routed_drc.rpt"
+}
+write_db $build/10_repair.odb
