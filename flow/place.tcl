@@ -147,7 +147,7 @@ puts [exec cat $reports/scan_chains.txt]
 
 # one tie cell for every few loads, within the kit's fanout limit
 foreach tie [list $tie_low $tie_high] {
-  repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */[join $tie /]] 0]
+  repair_tie_fanout -separation $tie_separation -max_fanout $tie_max_fanout [lindex [get_lib_pins */[join $tie /]] 0]
 }
 
 # spare gates in the bank channels for the functional change, inputs tied low.

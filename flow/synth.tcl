@@ -18,6 +18,11 @@ chformal -remove
 delete {t:$print}
 hierarchy -check -top quiraing_ecu
 
+# register arrays are mapped to flops word by word before the generic passes,
+# so no words are merged or widened and every flop keeps the rtl's word and bit
+yosys proc
+memory -nomap -nowiden
+memory_map
 synth -top quiraing_ecu -noabc -run :check
 
 # register groups that share an enable get a clock gate in place of a hold mux
