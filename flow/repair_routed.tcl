@@ -22,6 +22,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
 
 # extracted parasitics, the same file at both corners
+define_process_corner -ext_model_index 0 X
 proc extract_both {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build/$name.spef
@@ -69,9 +70,10 @@ foreach net [$block getNets] {
 # a small setup margin covers the difference between this extraction and sign-off's
 set routed_setup_margin 0.02
 
-# setup, then hold, on extracted parasitics; cells that were placed stay put and
-# only new and resized ones are legalised
+# slew and capacitance, setup, then hold, on extracted parasitics; cells that were
+# placed stay put and only new and resized ones are legalised
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 set changed_cells {}
@@ -91,8 +93,8 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# nets whose pins changed or moved lose their wires and are routed again
-set touched {}
+# nets whose pins changed or moved
+set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -109,17 +111,20 @@ foreach net [$block getNets] {
     }
   }
   if {$moved || ![info exists net_before($name)] || $net_before($name) ne [lsort $pins]} {
-    lappend touched $net
-  }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+    incr touched
   }
 }
 global_route -end_incremental -congestion_report_file $reports/repair_routed_congestion.rpt
-lappend summary "cells added or resized [llength $changed_cells], nets rerouted [llength $touched]"
+lappend summary "cells added or resized [llength $changed_cells], nets with changed pins $touched"
+
+# Every signal wire is removed and routed again from the guides. Rerouting only
+# the changed nets stopped the router on wires that it read back with diagonal
+# segments at macro and port pins (DRT-1010).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
 if {[check_antennas]} {

@@ -23,7 +23,37 @@ hierarchy -check -top quiraing_ecu
 yosys proc
 memory -nomap -nowiden
 memory_map
-synth -top quiraing_ecu -noabc -run :check
+# the generic passes, written out to add keepdc
+synth -top quiraing_ecu -noabc -run :coarse
+
+# keepdc stops opt_merge, opt_dff and wreduce from merging, trimming or tying off
+# flops, so every rtl register keeps a flop of its own name for the comparison
+# with the rtl. A zero start value still lets the coarse passes tie off flops
+# with a constant 0 input. Flops with a constant 1 input stay, because the
+# comparison starts every register at 0.
+setundef -zero -init
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# no start value in the netlist
+setattr -unset init
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+synth -top quiraing_ecu -noabc -run check:
 
 # register groups that share an enable get a clock gate in place of a hold mux
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
