@@ -49,7 +49,7 @@ Findings
      - Four banks (879 um) and a rotated cache (785 um) on each side edge left 166 um of the 1,830 um height for two 80 um channels and the west pins. The rotated caches also turned their Metal4 supply pins parallel to the Metal5 straps.
      - serious
      - Caches unrotated as facing pairs in the south corners (785 x 463 um), bank columns above them, about 300 um of the west edge free of macros, channels of 80 um.
-     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route still overflows at the cache pairs, whose channels opened at one end only (runs, Global route at the cache pairs); open.
+     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflowed at the cache pairs until each pair stood 40 um off the side edge with a 120 um channel, and has had no overflow since (runs, Global route at the cache pairs, and every later routed run).
    * - 8
      - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
      - serious

@@ -21,6 +21,7 @@ foreach net {VDD VSS} {
 close $file
 
 write_db $build/final.odb
+save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/routed.png
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 

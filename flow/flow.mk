@@ -69,6 +69,9 @@ place: $(FLOW_BUILD)/6_dpl.odb
 runs/placed.png: $(FLOW_BUILD)/6_dpl.odb
 	convert $(FLOW_BUILD)/reports/placed.png -resize 900x -colors 32 $@
 
+runs/routed.png: $(FLOW_BUILD)/final.gds
+	convert $(FLOW_BUILD)/reports/routed.png -resize 900x -colors 32 $@
+
 # checks of the placed design; an sdc object that matches nothing is an error
 check-constraints: $(FLOW_BUILD)/6_dpl.odb
 	@if grep -hE "WARNING STA-.*not found" $(FLOW_LOGS)/2_scan.log $(FLOW_LOGS)/5_place.log; then \

@@ -67,12 +67,16 @@ foreach net [$block getNets] {
   set net_before([$net getName]) [lsort $pins]
 }
 
-# a small setup margin covers the difference between this extraction and sign-off's
-set routed_setup_margin 0.02
+# The nets that the repair creates or moves are timed on placement estimates until
+# they are routed again, so setup is repaired to a margin.
+set routed_setup_margin 0.2
 
 # slew and capacitance, setup, then hold, on extracted parasitics; cells that were
 # placed stay put and only new and resized ones are legalised
 global_route -start_incremental
+
+# fanout repair with the weakest buffer left 1 ns chains on long nets
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
@@ -127,8 +131,10 @@ foreach net [$block getNets] {
 }
 
 detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas $antenna_diode -iterations 1
+# diodes with a margin on the ratio, in rounds, since each detailed route can
+# leave a few nets over the limit
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
   detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
 }
 set antennas [check_antennas -report_file $reports/repair_routed_antennas.txt]
