@@ -75,9 +75,15 @@ set routed_setup_margin 0.2
 # placed stay put and only new and resized ones are legalised
 global_route -start_incremental
 
-# fanout repair with the weakest buffer left 1 ns chains on long nets
+# fanout repair with the weakest buffer left 1 ns chains on long nets. The margins
+# cover the typical corner, where the srams' pins allow less slew, and the
+# reroute that follows.
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
-repair_design
+
+# every switching port gets a buffer of its own at its pin, as strong as the
+# driver that the constraints assume outside
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 set changed_cells {}
@@ -141,6 +147,13 @@ set antennas [check_antennas -report_file $reports/repair_routed_antennas.txt]
 set violations [detailed_route_num_drvs]
 lappend summary "router violations $violations" "antenna violations $antennas"
 
+# written before extraction, which drops the router's patches
+if {$violations > 0} {
+  write_db $build/10_repair_failed.odb
+  error "routing after the repair left $violations violations, see $reports/repair_routed_drc.rpt"
+}
+write_db $build/10_repair.odb
+
 extract_both 10_repair
 lappend summary [slack_summary repaired]
 set file [open $reports/repair_routed.txt w]
@@ -150,9 +163,3 @@ puts [join $summary \n]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/repaired_setup.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/repaired_hold_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/repaired_hold_fast.txt
-
-if {$violations > 0} {
-  write_db $build/10_repair_failed.odb
-  error "routing after the repair left $violations violations, see $reports/repair_routed_drc.rpt"
-}
-write_db $build/10_repair.odb
