@@ -2,49 +2,51 @@
 
 Quiraing-ECU is the motion-field extrapolation concealment unit of an IPTV standard-definition set-top decoder. When the decoder declares a 720x576 4:2:0 frame lost, the block projects the previous frame's motion vectors forward onto a 4x4 cell grid, fills the holes with the median of their neighbours, and predicts every block from the two pictures decoded before it. It is one flat block in IHP SG13G2 with a 115 MHz core clock, an AHB-Lite register port on a 100 MHz fabric clock, three AXI4 masters and 14 SRAMs.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture shows the detailed-placed design: caches in the south corners, band banks in the two side columns, line buffers north middle.
+The picture shows the routed design of the first whole sign-off run: caches in the south corners, band banks in the two side columns, line buffers north middle.
 
 ## Status
 
-Figures from commit d9388a2 unless a row names another run. "Placed" means after detailed placement with ideal clocks and the placer's parasitic estimates, "clock tree" after the tree and its repair with placement estimates, and "global route" with global-route parasitics and no repair there yet. Nothing has been detail-routed or signed off yet.
+The RTL is frozen at the tag `rtl-freeze`. Later RTL changes need a reason from a report, a review or a failing test.
+
+Figures come from the first whole sign-off run (runs/signoff_first_pass.rst) unless a row names another run. Its layout was built from the scripts of commits d9388a2 to 32c09f5 and is recorded there. The flow has changed since, and the layout that `make signoff` builds now has not yet been through a whole sign-off run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | placed +0.039 ns; clock tree -0.161 ns (TNS -0.920); global route -0.697 ns (TNS -185) | runs/groute_cache_channels.rst |
-| clk_fabric setup | 10.0 ns | placed WNS +4.19 ns | build/flow/reports/place_timing.txt |
-| hold at slow and fast corners | WNS >= 0 | clock tree +0.045 / +0.045 ns; global route -0.403 / -0.304 ns | runs/groute_cache_channels.rst |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | placed 3.63 ns (ideal clocks) | build/flow/reports/place_timing.txt |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.20 to 3.21 ns to flops (727 pins over), SRAMs 2.11 to 2.75 ns, with global-route parasitics; 2.96 ns worst on an earlier floorplan | runs/groute_cache_channels.rst, runs/clock_tree.rst |
-| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | in constraints/func.sdc; the early sign-off run passes sdc, constrained and exceptions | `make signoff-early` |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -1.325 ns at sign-off (494 endpoints, TNS -107.4 ns) | runs/signoff_first_pass.rst |
+| clk_fabric setup | 10.0 ns | met at sign-off | runs/signoff_first_pass.rst |
+| hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes | runs/signoff_first_pass.rst |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | 2.97 to 3.63 ns placed (ideal clocks) | build/flow/reports/place_timing.txt |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.20 to 3.21 ns to flops (727 pins over), SRAMs 2.11 to 2.75 ns, with global-route parasitics | runs/groute_cache_channels.rst, runs/clock_tree.rst |
+| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; two port registers 0.65 ns from the mean against 0.5 | runs/signoff_first_pass.rst |
 | outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | set in the flow; not routed yet | flow/settings.tcl, flow/pdn.tcl |
-| static IR drop | <= 3 % per rail | not analysed yet | |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload, commit 0080a21 |
-| cells | about 33,000 | 80,956 synthesized, of them 4,774 buffers | doc/specification.rst, Sizes |
-| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; lines 100 %, branches 99.7 % | runs/mutants.rst, commit 0080a21 |
-| mutants | 85 % of 30, 70 % of 20 control | 26 of 30 and 17 of 20 (seed 1), 28 of 30 and 19 of 20 (seed 2) | runs/mutants.rst, commit 0080a21 |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing check fails on minimum-area markers that the flow itself caused | runs/signoff_first_pass.rst |
+| static IR drop | <= 3 % per rail | VDD 0.16 %, VSS 0.07 % at 99.3 mW, fed every 100 um from TopMetal2 | runs/signoff_first_pass.rst |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload |
+| cells | about 33,000 | 82,244 synthesized with the current flow (80,956 in the signed-off layout's synthesis) | runs/rtl_register_names.rst |
+| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off | runs/signoff_first_pass.rst |
+| mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/signoff_first_pass.rst, runs/mutants.rst |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions | runs/loop_equivalence.rst |
-| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift, 2,446 and 776 flops long | runs/own_checks_placed.rst |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift, 2,446 and 776 flops long, on the placed database | runs/own_checks_placed.rst |
 | no control output unknown after reset (own check) | none | none on the RTL and the synthesized netlist | runs/own_checks_placed.rst |
-| gate-level testbench | every run on both netlists | 12 of 12 on the synthesized netlist; no final netlist yet | runs/own_checks_placed.rst |
+| gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_first_pass.rst |
 | ECO | <= 200 cells, no flop | not started | |
-| sign-off | SIGNOFF PASS | not run on a layout | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, antenna, slack, clocks, electrical | runs/signoff_first_pass.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay (8.25 cycles per block before the cache RTL), the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench with its twelve runs, the collision loop's frozen reference and its EQY proof, constraints for both modes, and the flow through detailed placement with the placed timing within 5 % of the period and spare gates in the bank channels.
+Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream), the IR drop target, and a first whole sign-off run on the routed full-size design in both modes.
 
 Open:
 
-- The design is 2.4 times the planned 33,000 cells. The compensator alone is 56,425 cells against 12,000, mostly its tag, run-number, window and queue flops (doc/specification.rst, Sizes). Placement adds 19,072 tie-high cells for the reset pins of flops without reset.
-- The mutant check passes with no margin on the draw that CI uses (26 of 30). The four survivors change only power or internal state that no port shows (runs/mutants.rst).
-- Global route now finishes with no overflow (cache pairs 40 um off the side edges, 120 um cache channels), but timing at global route is not met (setup -0.697 ns, hold -0.403 ns, no repair there yet), and the clock tree reaches 3.21 ns against 3.0. Detailed route, GDS, IR drop, the sign-off run and the ECO have not been run (runs/groute_cache_channels.rst).
+- Sign-off fails on rtl, routing, antenna, slack, clocks and electrical (runs/signoff_first_pass.rst). The flow has since been changed for each of them except clock pin slew and port register spread, and the changed flow has not yet been through a whole sign-off run.
+- The design is 2.5 times the planned 33,000 cells. The compensator alone is about 56,000 cells against 12,000 (doc/specification.rst, Sizes). Placement adds about 19,000 tie-high cells for the reset pins of flops without reset.
+- Clock insertion reaches 3.21 ns against 3.0 ns, at the compensator's cache store registers in the south corners.
+- The ECO has not been run.
 
-The misses measured by the project's own scripts stand in signoff/pending (clock insertion delay, cell count). No sign-off run has been made on a layout yet, so the sign-off command's own misses are not listed there.
-
+Every miss stands in signoff/pending with its figure.
 ## Layout of the repository
 
 | path | contents |
@@ -68,4 +70,6 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
-Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, EQY, KLayout, Python 3 (standard library only), and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform files from `$FLOW_HOME`. Build output goes to `build/`.
+`make signoff` rebuilds every level from the sources to GDS, runs the project's own checks of what sign-off does not measure (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing), then the whole sign-off run. It takes about three hours on 15 cores and about 40 GB of memory at its peak, so nothing else heavy should run beside it.
+
+Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, EQY, KLayout, ImageMagick (layout pictures), Python 3 (standard library only), and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform files from `$FLOW_HOME`. Build output goes to `build/`.
