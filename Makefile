@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
 SIGNOFF_THREADS ?= 6
+FLOW_BUILD ?= build/flow
 export TMPDIR := /tmp
 
 include model/model.mk
@@ -27,7 +28,7 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_THREADS)
 
 signoff-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_gpl.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/5_gpl.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
 
 # every level from the sources to GDS, the project's own checks of what sign-off does
 # not measure, then the whole sign-off run; own misses are printed and fail the target
@@ -37,10 +38,10 @@ OWN_CHECKS := clock-tree-report scan-shift reset-x tm2-spacing
 signoff: finish power-sources
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  if [ $$check = reset-x ]; then args="NETLIST=build/flow/final.v"; else args=""; fi; \
+	  if [ $$check = reset-x ]; then args="NETLIST=$(FLOW_BUILD)/final.v"; else args=""; fi; \
 	  $(MAKE) --no-print-directory $$check $$args || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS); status=$$?; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 

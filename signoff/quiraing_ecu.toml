@@ -2,10 +2,14 @@ include = ["signoff/quiraing_ecu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# the flow's build folder; make signoff passes its own
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

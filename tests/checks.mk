@@ -67,7 +67,7 @@ reset-x-selftest:
 
 # scan shift through every chain
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
-SCAN_NETLIST = $(or $(NETLIST),$(if $(SCAN_DB),$(SCAN_SHIFT_DIR)/from_db.v,build/flow/final.v))
+SCAN_NETLIST = $(or $(NETLIST),$(if $(SCAN_DB),$(SCAN_SHIFT_DIR)/from_db.v,$(FLOW_BUILD)/final.v))
 
 $(SCAN_SHIFT_DIR)/from_db.v: $(SCAN_DB)
 	@mkdir -p $(SCAN_SHIFT_DIR)
@@ -108,7 +108,7 @@ scan-shift-selftest: $(CHECKS_CELLS) $(SCAN_NETLIST)
 	@echo "scan-shift failed on both broken netlists, as expected"
 
 # TopMetal2 wide-line spacing; the block itself must have no TopMetal2
-GDS ?= build/flow/final.gds
+GDS ?= $(FLOW_BUILD)/final.gds
 TM2_DIR := $(CHECKS_DIR)/tm2_spacing
 
 tm2-spacing:
