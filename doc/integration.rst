@@ -49,9 +49,9 @@ All AXI pins, clk_core and rst_core_n are on the south edge, between the two cac
 Supply
 ------
 
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS. The SRAMs' VDDARRAY is joined to VDD inside the block. The chip's horizontal TopMetal2 grid feeds the straps where it crosses them, at a pitch planned at 100 um that the power grid run will confirm. That run has not been made yet. The block uses no TopMetal2, and its signals stay on Metal1 to Metal5.
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wide at a pitch of 120 um. The SRAMs' VDDARRAY is joined to VDD inside the block. The chip's horizontal TopMetal2 grid must feed the straps where it crosses them, with a VDD line and a VSS line every 100 um each. The block uses no TopMetal2, and its signals stay on Metal1 to Metal5.
 
-The block keeps its own static IR drop within 3 % per rail with that feed. The chip's drop down to the straps adds to it.
+The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS, and read 0.16 % on VDD and 0.07 % on VSS at 99.3 mW on the first routed layout. The chip's drop down to the straps adds to it.
 
 Scan
 ----
