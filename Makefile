@@ -30,20 +30,26 @@ signoff-ci:
 signoff-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/5_gpl.odb --out build/signoff/early -j $(SIGNOFF_THREADS)
 
-# every level from the sources to GDS, the project's own checks of what sign-off does
-# not measure, then the whole sign-off run; own misses are printed and fail the target
-# after the sign-off run has been made
+# every level from the sources to GDS, then the project's own checks of what sign-off
+# does not measure beside the whole sign-off run; own misses are printed and fail
+# the target once both have ended
 OWN_CHECKS := clock-tree-report scan-shift reset-x tm2-spacing
 
-signoff: finish power-sources
+.PHONY: own-checks signoff-run
+
+own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  if [ $$check = reset-x ]; then args="NETLIST=$(FLOW_BUILD)/final.v"; else args=""; fi; \
 	  $(MAKE) --no-print-directory $$check $$args || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS); status=$$?; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	exit $$status
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS)
+
+signoff: finish power-sources
+	$(MAKE) --no-print-directory -k -j 2 own-checks signoff-run
 
 # the mutant proofs get the machine to themselves before the flow starts
 ci:
