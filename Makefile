@@ -45,8 +45,9 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 signoff: finish power-sources
 	$(MAKE) --no-print-directory -k -j 2 own-checks signoff-run
