@@ -6,7 +6,7 @@ The first layout taken to GDS went through the whole sign-off run (`signoff run 
 Verdict
 -------
 
-SIGNOFF FAIL. Every check ran.
+SIGNOFF FAIL. Every check ran, and the run took 93 minutes, most of it in the DRC deck. frozen, rebuilt, levels and faults had nothing to judge.
 
 =========== ====== ================================================================================================
 check       result figure or failing items
@@ -27,6 +27,7 @@ macros      pass
 grid        pass
 routing     fail   28,217 minimum-area markers on Metal2 to Metal4, 23 Metal2 spacing markers
 antenna     fail   3 nets over the ratio of 200 (215 to 252)
+drc         fail   minimum area on Metal2 (94,770), Metal3 (15,368) and Metal4 (5,429), Metal2 spacing (8); density not checked; 92 minutes
 power       pass   99.3 mW at the typical corner on the workload run
 ir          pass   VDD 0.16 %, VSS 0.07 %, fed at 602 and 616 TopMetal2 crossings
 lvs         pass   SRAMs as black boxes
@@ -38,12 +39,14 @@ electrical  fail   slew over Liberty's limit at 237 pins (slow), capacitance at 
 sdc         pass
 constrained pass
 exceptions  pass
+goals       pass   8.84 cycles per block against 9.0
+record      error  runs/signoff.csv had no row yet
 =========== ====== ================================================================================================
 
 Causes and fixes
 ----------------
 
-The routed repair stage extracted parasitics for its report before it wrote the database, and extract_parasitics drops the router's minimum-area patches. The sign-off note says so ("no wire has a patch"). The database is now written first.
+The routed repair stage extracted parasitics for its report before it wrote the database, and extract_parasitics drops the router's minimum-area patches. The sign-off note says so ("no wire has a patch"), and the DRC deck found the same minimum-area errors in the GDS. The database is now written first.
 
 The flow had no port buffers. The routed repair stage now buffers every input and output with sg13g2_buf_4, the driver that the constraints assume.
 

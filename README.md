@@ -33,7 +33,7 @@ Figures come from the first whole sign-off run (runs/signoff_first_pass.rst) unl
 | no control output unknown after reset (own check) | none | none on the RTL and the synthesized netlist | runs/own_checks_placed.rst |
 | gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_first_pass.rst |
 | ECO | <= 200 cells, no flop | not started | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, antenna, slack, clocks, electrical | runs/signoff_first_pass.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, antenna, drc, slack, clocks, electrical, record | runs/signoff_first_pass.rst |
 
 ## What is closed and what is open
 
@@ -41,7 +41,7 @@ Closed: the specification with its floorplan and clocking, the interface specifi
 
 Open:
 
-- Sign-off fails on rtl, routing, antenna, slack, clocks and electrical (runs/signoff_first_pass.rst). The flow has since been changed for each of them except clock pin slew and port register spread, and the changed flow has not yet been through a whole sign-off run.
+- Sign-off fails on rtl, routing, antenna, drc, slack, clocks and electrical (runs/signoff_first_pass.rst). The flow has since been changed for each of them except clock pin slew and port register spread, and the changed flow has not yet been through a whole sign-off run.
 - The design is 2.5 times the planned 33,000 cells. The compensator alone is about 56,000 cells against 12,000 (doc/specification.rst, Sizes). Placement adds about 19,000 tie-high cells for the reset pins of flops without reset.
 - Clock insertion reaches 3.21 ns against 3.0 ns, at the compensator's cache store registers in the south corners.
 - The ECO has not been run.
