@@ -54,7 +54,7 @@ Findings
      - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
      - serious
      - The 1.1 ns is stated, byte masks are tied high, and the delay cells are counted in the cell estimate and the channel area.
-     - hold at the slow and fast corners in the first routed run, with the count of hold cells. Not run yet.
+     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in both runs, with 1,416 hold buffers in the second (1,061 after the tree, 74 at global route, 281 after routing), against the 800 planned (runs, Second whole sign-off run).
    * - 9
      - At a stride of 720 bytes, the 64-byte line at row 5, column 7 (bytes 4,048 to 4,111) crossed a 4 KB boundary.
      - minor

@@ -3,9 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. Timing is at the slow corner for setup and at the slow and fast corners for hold, with 5 % derates and the specification's uncertainties. Before the clock tree the clocks are ideal and the parasitics are the placer's estimates. Area is the synthesized cell area with the SRAMs.
 
-===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
-run                   commit    stage reached  WNS (ns)     TNS (ns)     hold WNS slow/fast (ns) overflow   DRC    area (mm2)    record
-===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
+===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
+run                   commit    stage reached  WNS (ns)     TNS (ns)     hold WNS slow/fast (ns) overflow   DRC     area (mm2)    record
+===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
 first placement       15638f4   placement      -1.623       -3101.2      -0.614 / -0.254         not run    not run 3.94          first_placement.rst
 clock gates inferred  15638f4   placement      -1.132       -281.3       -0.650 / -0.271         not run    not run 3.58          placement_repair.rst
 repair at placement   66d3b7c   placement      -0.018       -0.078       -0.650 / -0.271         not run    not run 3.58          placement_repair.rst
@@ -14,7 +14,8 @@ clock tree            5fc7699   clock tree     -0.015       -0.029       +0.059 
 global route trial    5fc7699   global route   -2.595       -745.6       -0.162 / -0.112         1,691      not run 3.58          groute_cache_channels.rst
 cache channel 120 um  d9388a2   global route   -0.697       -185.1       -0.403 / -0.304         0          not run 3.58          groute_cache_channels.rst
 repair at groute      f92dba6   global route   -0.193       -3.80        -0.095 / -0.030         0          not run 3.58          groute_repair.rst
-first routed layout   32c09f5   sign-off       -1.325       -107.4       met / met               0          fail   3.58          signoff_first_pass.rst
-===================== ========= ============== ============ ============ ======================= ========== ====== ============= ================================
+first routed layout   32c09f5   sign-off       -1.325       -107.4       met / met               0          fail    3.58          signoff_first_pass.rst
+second routed layout  5f03219   sign-off       -0.574       -120.8       met / met               0          open    3.61          signoff_second_pass.rst
+===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
 
 The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.

@@ -4,49 +4,53 @@ Quiraing-ECU is the motion-field extrapolation concealment unit of an IPTV stand
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of the first whole sign-off run: caches in the south corners, band banks in the two side columns, line buffers north middle.
+The picture shows the routed design of the second whole sign-off run: caches in the south corners, band banks in the two side columns, line buffers north middle.
 
 ## Status
 
 The RTL is frozen at the tag `rtl-freeze`. Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures come from the first whole sign-off run (runs/signoff_first_pass.rst) unless a row names another run. Its layout was built from the scripts of commits d9388a2 to 32c09f5 and is recorded there. The flow has changed since, and the layout that `make signoff` builds now has not yet been through a whole sign-off run.
+Figures come from the second whole sign-off run (runs/signoff_second_pass.rst), on the layout that the flow scripts of commit 5f03219 build, unless a row names another run. That commit's scripts are unchanged at the head of the repository.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -1.325 ns at sign-off (494 endpoints, TNS -107.4 ns) | runs/signoff_first_pass.rst |
-| clk_fabric setup | 10.0 ns | met at sign-off | runs/signoff_first_pass.rst |
-| hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes | runs/signoff_first_pass.rst |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | 2.97 to 3.63 ns placed (ideal clocks) | build/flow/reports/place_timing.txt |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.20 to 3.21 ns to flops (727 pins over), SRAMs 2.11 to 2.75 ns, with global-route parasitics | runs/groute_cache_channels.rst, runs/clock_tree.rst |
-| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; two port registers 0.65 ns from the mean against 0.5 | runs/signoff_first_pass.rst |
-| outline and starting utilization | about 1.5:1, 53 % | 3,286.6 x 2,184.8 um core (1.50:1), 53.0 % | build/flow/reports/floorplan.txt |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -0.574 ns at sign-off (722 endpoints, TNS -120.8 ns); +0.041 ns on the flow's nominal extraction | runs/signoff_second_pass.rst |
+| clk_fabric setup | 10.0 ns | met at sign-off | runs/signoff_second_pass.rst |
+| hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes, with 1,416 hold buffers | runs/signoff_second_pass.rst |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | 3.45 ns placed (ideal clocks) | build/flow_b/reports/place_timing.txt |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.07 to 3.80 ns to flops (1,269 pins over), SRAMs 2.04 to 2.71 ns, extracted | runs/signoff_second_pass.rst |
+| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; four port registers up to 0.69 ns from the mean against 0.5 | runs/signoff_second_pass.rst |
+| outline and starting utilization | about 1.5:1, 53 % | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 % | runs/signoff_second_pass.rst |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing check fails on minimum-area markers that the flow itself caused | runs/signoff_first_pass.rst |
-| static IR drop | <= 3 % per rail | VDD 0.16 %, VSS 0.07 % at 99.3 mW, fed every 100 um from TopMetal2 | runs/signoff_first_pass.rst |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | runs/signoff_second_pass.rst |
+| static IR drop | <= 3 % per rail | VDD 0.14 %, VSS 0.07 % at 101 mW, fed every 100 um from TopMetal2 | runs/signoff_second_pass.rst |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload |
-| cells | about 33,000 | 82,244 synthesized with the current flow (80,956 in the signed-off layout's synthesis) | runs/rtl_register_names.rst |
-| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off | runs/signoff_first_pass.rst |
-| mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/signoff_first_pass.rst, runs/mutants.rst |
+| cells | about 33,000 | 82,244 synthesized | runs/rtl_register_names.rst |
+| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off and in CI | runs/signoff_second_pass.rst |
+| mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/signoff_second_pass.rst, runs/mutants.rst |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions | runs/loop_equivalence.rst |
-| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift, 2,446 and 776 flops long, on the placed database | runs/own_checks_placed.rst |
-| no control output unknown after reset (own check) | none | none on the RTL and the synthesized netlist | runs/own_checks_placed.rst |
-| gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_first_pass.rst |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift on the final netlist, 2,491 or 2,492 and 776 flops long | runs/signoff_second_pass.rst |
+| no control output unknown after reset (own check) | none | none on the RTL and on the final netlist | runs/signoff_second_pass.rst |
+| TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/signoff_second_pass.rst |
+| gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_second_pass.rst |
 | ECO | <= 200 cells, no flop | not started | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, antenna, drc, slack, clocks, electrical, record | runs/signoff_first_pass.rst |
+| sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical open; drc of this run in runs/signoff_second_pass.rst | runs/signoff_second_pass.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs, the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream), the IR drop target, and a first whole sign-off run on the routed full-size design in both modes.
+Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream) driven by `make signoff`, the IR drop target, routing and antenna rules, LVS, the comparison of the final netlist with the RTL, and two whole sign-off runs on the routed full-size design in both modes.
 
 Open:
 
-- Sign-off fails on rtl, routing, antenna, drc, slack, clocks and electrical (runs/signoff_first_pass.rst). The flow has since been changed for each of them except clock pin slew and port register spread, and the changed flow has not yet been through a whole sign-off run.
-- The design is 2.5 times the planned 33,000 cells. The compensator alone is about 56,000 cells against 12,000 (doc/specification.rst, Sizes). Placement adds about 19,000 tie-high cells for the reset pins of flops without reset.
-- Clock insertion reaches 3.21 ns against 3.0 ns, at the compensator's cache store registers in the south corners.
+- Setup misses by 0.574 ns at sign-off. The flow's routed repair met timing on nominal extraction, while sign-off scales capacitance by 1.12 at the slow corner.
+- Clock insertion reaches 3.80 ns against 3.0 ns, at the compensator's cache store registers in the south corners, which also carry the clock pin slew and port register spread that the clocks check fails.
+- 161 pins stay over Liberty's slew limit at the slow corner after the routed repair.
+- The design is 2.5 times the planned 33,000 cells. The compensator alone is about 56,000 cells against 12,000 (doc/specification.rst, Sizes). Placement adds about 22,000 tie cells for the reset pins of flops without reset, one tie cell for each pin.
+- The DRC deck of the second run had not ended when this was written. The first run's DRC failed only on minimum-area errors from dropped patches and 8 Metal2 spacing errors.
 - The ECO has not been run.
 
-Every miss stands in signoff/pending with its figure.
+Every miss stands in signoff/pending with its figure. The first run's record (runs/signoff_first_pass.rst) lists what failed before the flow changes.
+
 ## Layout of the repository
 
 | path | contents |
