@@ -68,6 +68,25 @@ four-state reset, final netlist    pass    7,962 samples, no control output unkn
 TopMetal2 spacing                  pass    no TopMetal2 in the block
 ================================== ======= ===================================================================
 
+Worst path
+----------
+
+The worst setup path at sign-off (func, slow corner) runs from a cache tag register in the schedule to a window register of the same cache. Almost half of its delay is one weak gate that drives a long wire:
+
+.. code-block:: text
+
+   Fanout  Cap (fF)  Slew    Delay   Time
+        2  139.9     0.726   0.839   3.469 v u_compensator.u_schedule.g_cache[1].tag_odd[3]$_DFF_P_/Q
+        8  260.4     0.682   0.802   4.271 v fanout61029/X (sg13g2_buf_2)
+        8   37.3     0.204   0.518   4.789 v place34803/X (sg13g2_buf_1)
+        2  258.3     3.809   2.957   8.292 ^ _073937_/Y (sg13g2_o21ai_1)
+        8   73.1     0.726   0.905   9.197 v _073938_/Y (sg13g2_inv_4)
+        8   61.1     0.392   0.497  11.397 ^ place27018/X (sg13g2_buf_1)
+                                    11.401 ^ u_compensator.g_cache[1].u_window.rows[1][70]$_DFF_P_/D
+                                    -0.574   slack (VIOLATED)
+
+The slew at that gate's output is over Liberty's limit of 2.51 ns, so the net is among the electrical check's 161 pins. Why the routed repair's repair_design, run with a 20 % slew margin on nominal extraction, left it in place was not established.
+
 Causes
 ------
 
