@@ -15,7 +15,7 @@ global route trial    5fc7699   global route   -2.595       -745.6       -0.162 
 cache channel 120 um  d9388a2   global route   -0.697       -185.1       -0.403 / -0.304         0          not run 3.58          groute_cache_channels.rst
 repair at groute      f92dba6   global route   -0.193       -3.80        -0.095 / -0.030         0          not run 3.58          groute_repair.rst
 first routed layout   32c09f5   sign-off       -1.325       -107.4       met / met               0          fail    3.58          signoff_first_pass.rst
-second routed layout  5f03219   sign-off       -0.574       -120.8       met / met               0          open    3.61          signoff_second_pass.rst
+second routed layout  5f03219   sign-off       -0.574       -120.8       met / met               0          pass    3.61          signoff_second_pass.rst
 ===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
 
-The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.
+runs/signoff.csv holds the figures of the second whole sign-off run, written by the sign-off command (`make signoff SIGNOFF_RECORD=--record`). The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.

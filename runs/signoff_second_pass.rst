@@ -3,6 +3,8 @@ Second whole sign-off run
 
 The second layout is the first one that the committed flow builds from the sources: the synthesis that keeps every RTL register as its own flop, repair at global route, detailed route, and the routed repair stage with port buffers, margins, antenna rounds and the database written before extraction. It was built in build/flow_b and judged there by `make FLOW_BUILD=build/flow_b SIGNOFF_RECORD=--record signoff` (the own checks beside the whole sign-off run, six cores), from the flow scripts of commit 5f03219, unchanged since.
 
+The run ended with SIGNOFF FAIL after 98 minutes. Every check ran. The four failures (rtl, routing, antenna, drc) are the pending rows of the first run, under which nothing failed any more, so the rows were removed afterwards. What still fails (slack, clocks, electrical) is on the pending list, so the same layout judged with the corrected list would read SIGNOFF OPEN. That was not run again. The own clock-tree check failed and the other three own checks passed, so make ended with an error.
+
 Flow figures
 ------------
 
@@ -43,7 +45,7 @@ routing      pass   (its pending row from the first run had to be removed)
 antenna      pass   (its pending row from the first run had to be removed)
 power        pass   101 mW at the typical corner
 ir           pass   VDD 0.14 %, VSS 0.07 %
-drc          open   the deck was still running when this record was written
+drc          pass   98 minutes; density was not checked by the deck; SRAMs as black boxes
 lvs          pass   SRAMs as black boxes
 corners      pass
 parasitics   pass
@@ -54,6 +56,7 @@ sdc          pass
 constrained  pass
 exceptions   pass
 goals        pass   8.84 cycles per block against 9.0
+record       n/a    15 figures written to runs/signoff.csv
 ============ ====== ==========================================================================================
 
 Own checks

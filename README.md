@@ -34,11 +34,11 @@ Figures come from the second whole sign-off run (runs/signoff_second_pass.rst), 
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/signoff_second_pass.rst |
 | gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_second_pass.rst |
 | ECO | <= 200 cells, no flop | not started | |
-| sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical open; drc of this run in runs/signoff_second_pass.rst | runs/signoff_second_pass.rst |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL as run, on four stale pending rows that were then removed; slack, clocks and electrical open | runs/signoff_second_pass.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream) driven by `make signoff`, the IR drop target, routing and antenna rules, LVS, the comparison of the final netlist with the RTL, and two whole sign-off runs on the routed full-size design in both modes.
+Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream) driven by `make signoff`, the IR drop target, routing and antenna rules, DRC (density not checked by the deck), LVS, the comparison of the final netlist with the RTL, and two whole sign-off runs on the routed full-size design in both modes.
 
 Open:
 
@@ -46,7 +46,6 @@ Open:
 - Clock insertion reaches 3.80 ns against 3.0 ns, at the compensator's cache store registers in the south corners, which also carry the clock pin slew and port register spread that the clocks check fails.
 - 161 pins stay over Liberty's slew limit at the slow corner after the routed repair.
 - The design is 2.5 times the planned 33,000 cells. The compensator alone is about 56,000 cells against 12,000 (doc/specification.rst, Sizes). Placement adds about 22,000 tie cells for the reset pins of flops without reset, one tie cell for each pin.
-- The DRC deck of the second run had not ended when this was written. The first run's DRC failed only on minimum-area errors from dropped patches and 8 Metal2 spacing errors.
 - The ECO has not been run.
 
 Every miss stands in signoff/pending with its figure. The first run's record (runs/signoff_first_pass.rst) lists what failed before the flow changes.
