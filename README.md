@@ -73,6 +73,6 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
-`make signoff` rebuilds every level from the sources to GDS, runs the project's own checks of what sign-off does not measure (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing), then the whole sign-off run. It takes about three hours on 15 cores and about 40 GB of memory at its peak, so nothing else heavy should run beside it.
+`make signoff` rebuilds every level from the sources to GDS, runs the project's own checks of what sign-off does not measure (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing), then the whole sign-off run. It took about four and a half hours on 15 cores (about 100 minutes of it in the sign-off run, mostly DRC) and needs about 40 GB of memory at its peak, so nothing else heavy should run beside it.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, EQY, KLayout, ImageMagick (layout pictures), Python 3 (standard library only), and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform files from `$FLOW_HOME`. Build output goes to `build/`.
