@@ -19,7 +19,7 @@ detailed route, extracted        -0.780 / -0.083                 -0.106
 after the routed repair          +0.041 / +0.052                 +0.030
 ================================ =============================== ===========================================
 
-Synthesis gave 82,244 cells and 20,707 flops. Placement added 19,411 tie-high and 2,910 tie-low cells, one for each pin: the -max_fanout 8 that flow/place.tcl now gives repair_tie_fanout did not share tie cells, contrary to what commit 97568ec expected, and repair inserted 1,061 hold buffers after the tree, 74 at global route and 281 after routing (1,416 in all, against the plan's 800). The routed repair buffered 365 ports, fixed 182 slew, 20 capacitance and 19 fanout violations, resized 13 cells for setup, and routed every signal net again: no router violation and no antenna violation remained. The core is 3,301.0 x 2,196.2 um at 53.0 % starting utilization.
+The collision loop kept 3.45 ns of setup slack at placement (ideal clocks, build/flow_b/reports/place_timing.txt), against the 1.0 ns that the ECO needs. Synthesis gave 82,244 cells and 20,707 flops. Placement added 19,411 tie-high and 2,910 tie-low cells, one for each pin: the -max_fanout 8 that flow/place.tcl now gives repair_tie_fanout did not share tie cells, contrary to what commit 97568ec expected, and repair inserted 1,061 hold buffers after the tree, 74 at global route and 281 after routing (1,416 in all, against the plan's 800). The routed repair buffered 365 ports, fixed 182 slew, 20 capacitance and 19 fanout violations, resized 13 cells for setup, and routed every signal net again: no router violation and no antenna violation remained. The core is 3,301.0 x 2,196.2 um at 53.0 % starting utilization.
 
 Sign-off
 --------

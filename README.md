@@ -17,14 +17,14 @@ Figures come from the second whole sign-off run (runs/signoff_second_pass.rst), 
 | clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -0.574 ns at sign-off (722 endpoints, TNS -120.8 ns); +0.041 ns on the flow's nominal extraction | runs/signoff_second_pass.rst |
 | clk_fabric setup | 10.0 ns | met at sign-off | runs/signoff_second_pass.rst |
 | hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes, with 1,416 hold buffers | runs/signoff_second_pass.rst |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | 3.45 ns placed (ideal clocks) | build/flow_b/reports/place_timing.txt |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | 3.45 ns placed (ideal clocks) | runs/signoff_second_pass.rst |
 | clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.07 to 3.80 ns to flops (1,269 pins over), SRAMs 2.04 to 2.71 ns, extracted | runs/signoff_second_pass.rst |
 | port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; four port registers up to 0.69 ns from the mean against 0.5 | runs/signoff_second_pass.rst |
 | outline and starting utilization | about 1.5:1, 53 % | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 % | runs/signoff_second_pass.rst |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | runs/signoff_second_pass.rst |
 | static IR drop | <= 3 % per rail | VDD 0.14 %, VSS 0.07 % at 101 mW, fed every 100 um from TopMetal2 | runs/signoff_second_pass.rst |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles) | testbench run workload |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles), testbench run workload | runs/signoff_second_pass.rst |
 | cells | about 33,000 | 82,244 synthesized | runs/rtl_register_names.rst |
 | testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off and in CI | runs/signoff_second_pass.rst |
 | mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/signoff_second_pass.rst, runs/mutants.rst |
