@@ -11,6 +11,7 @@ include tests/equivalence.mk
 include tests/checks.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/quiraing_ecu.toml
 
@@ -58,3 +59,8 @@ ci:
 	$(MAKE) signoff-ci
 	$(MAKE) ci-place
 	$(MAKE) signoff-early check-floorplan check-floorplan-selftest reset-x reset-x-selftest
+	$(MAKE) signoff-ci-eco
+	$(MAKE) bench BENCH_RUNS=test=collisions,ties
+	$(MAKE) signoff-early-eco
+	$(MAKE) eco-flops BASE_NETLIST=$(FLOW_BUILD)/1_synth.v ECO_NETLIST=build/eco_flow/1_synth.v
+	$(MAKE) eco-flops-selftest BASE_NETLIST=build/eco_flow/1_synth.v

@@ -190,3 +190,18 @@ Errors
 ~~~~~~
 
 An error response on any port does not stop the frame. Read data that came with an error response is used as it is, the frame runs to the end, and the error shows in STATUS. A refused frame issues no AXI transfer.
+
+Revisions
+---------
+
+The block is delivered in two revisions, base and ECO. They have the same ports, registers and ID value. They differ only where two blocks are projected onto one cell with equal weights (Quiraing-ECU specification, Projection), and so in the written picture and in the reference reads that follow from the vector of that cell. The heavier vector always keeps the cell. On equal weights the base keeps the vector of the earlier block in raster order, and the ECO lets a nonzero vector replace a zero vector of an earlier block. A block is predicted with the vector that holds its cell:
+
+================ ================ ================ ================
+earlier block    later block      base             ECO
+================ ================ ================ ================
+zero vector      nonzero vector   earlier vector   later vector
+nonzero vector   zero vector      earlier vector   earlier vector
+nonzero vector   nonzero vector   earlier vector   earlier vector
+================ ================ ================ ================
+
+Two zero vectors never land on one cell, because a zero vector covers only its own block. The outcome is the same whatever the spacing of the two blocks in the vector stream, including consecutive vectors, and whatever the stalls on the three AXI ports.

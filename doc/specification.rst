@@ -39,9 +39,22 @@ cell                     weight
 (cx0 + 1, cy0 + 1)       fx * fy
 ======================== =========================
 
-The weights add up to 256. A candidate with weight 0, or a cell outside columns 0 to 179 or rows 0 to HEIGHT-1, is dropped. Each remaining cell is compared with the entry that the cell holds. The new vector wins when the cell holds no valid entry or when the new weight is greater than the stored weight. The winner's vector and weight are stored with the valid flag. On equal weights the stored entry stays, so the earlier block in raster order keeps the cell.
+The weights add up to 256. A candidate with weight 0, or a cell outside columns 0 to 179 or rows 0 to HEIGHT-1, is dropped. Each remaining cell is compared with the entry that the cell holds after all earlier blocks. The new vector wins when the cell holds no valid entry or when the new weight is greater than the stored weight, and a lighter new vector never wins. The winner's vector and weight are stored with the valid flag.
 
-The revision with the functional change (the ECO revision) adds one rule: on equal weights, a new vector that is not zero replaces a stored vector that is zero. A vector is zero when both limited components are zero.
+The block is built in two revisions, which differ only where the new weight equals the stored weight. In the base revision the stored entry then stays, so the earlier block in raster order keeps the cell. The ECO revision (ECO provision) adds one rule: on equal weights, a new vector that is not zero replaces a stored vector that is zero. A vector is zero when both limited components are zero. The outcomes of a tie are:
+
+================ ================ ========== ==========
+stored vector    new vector       base       ECO
+================ ================ ========== ==========
+zero             not zero         stored     new
+not zero         zero             stored     stored
+not zero         not zero         stored     stored
+zero             zero             stored     stored
+================ ================ ========== ==========
+
+A zero vector covers only its own block's cell, with weight 256. A stored zero vector can therefore only be tied by a vector whose components are both multiples of 16, and two zero vectors never meet on one cell in a frame. The last row is the loop's behaviour and is not seen at the ports, since either outcome leaves the same entry.
+
+The outcome does not depend on how closely the two blocks follow each other. When the earlier write to the cell was made one or two cycles before, the loop takes the stored entry from that write's register ``wr_q`` (The collision loop), and the tie is decided as in the table in both revisions.
 
 Hole filling
 ~~~~~~~~~~~~
@@ -360,10 +373,24 @@ The size in the specification's limits was first the estimate of about 33,000 ce
 ECO provision
 -------------
 
-The ECO revision changes the win condition of the collision loop in all eight banks (Projection) and adds a zero test of the stored vector, whose 22 bits lie at both ends of the word's pins. It is made on the routed base database with the floorplan, macros, power grid and clock tree frozen. At most 200 standard cells may be added, resized or moved, and no flop may be added. Built from new cells it needs about 30 cells a bank, 240 in all, so the base provides:
+The ECO revision changes the win condition of the collision loop in all eight banks (Projection) and adds zero tests of the new and the stored vector, whose 22 bits lie at both ends of the word's pins. It is made on the routed base database with the floorplan, macros, power grid and clock tree frozen. At most 200 standard cells may be added, resized or moved, and no flop may be added. Built from new cells it needs about 30 cells a bank, 240 in all, so the base provides:
 
 * at least 1.0 ns of setup slack on the loop at the slow corner,
 * free rows in each bank channel,
 * a field of at least 40 tied-off spare gates (NAND2, NOR2, inverters, AOI, XOR and MUX2) in each of the four bank channels, placed after global placement.
 
-The ECO then mostly rewires spare gates. It has not been run yet.
+The ECO then mostly rewires spare gates.
+
+The frozen RTL, flow scripts and loop reference stay as they are, so that make rebuilds the base. The RTL change is a patch to band_loop.sv (eco/rtl.patch), which make applies to a copy of the RTL (make eco-src). The testbench checks that copy against the ECO revision's expected pictures (make bench-eco), and the frozen synthesis script synthesizes it (make eco-synth). Five directed tie cases cover every kind of meeting in the table under Projection and the two bypasses from ``wr_q``. The testbench runs them after the collision case when +ties is given, against the expected pictures of either revision:
+
+================= ================================================== =======================
+case              meetings                                           revisions
+================= ================================================== =======================
+tie_zero_moving   zero stored, nonzero new (horizontal and vertical) differ
+tie_moving_zero   nonzero stored (horizontal and vertical), zero new equal
+tie_moving_moving two nonzero vectors, at weights 256 and 128        equal
+tie_near          the three kinds that occur, one cycle apart        differ at the zero cell
+tie_far           the three kinds that occur, two cycles apart       differ at the zero cell
+================= ================================================== =======================
+
+The ECO revision has its own sign-off configuration with the limits of the base, the routed base database as its frozen start, and a goal of at most 200 standard cells added, resized or moved. An own check (make eco-flops) compares the flop instances of the two final netlists. The ECO layout has not been run yet.

@@ -28,10 +28,10 @@ def clamp(value, low, high):
     return low if value < low else high if value > high else value
 
 
-def load_field(seed):
+def load_field(seed, eco=False):
     """Final block vectors of the strip workload after projection and filling."""
     strip = workload.strip(seed=seed)
-    final = ecu_model.fill(ecu_model.project(strip.vectors, strip.height), strip.height)
+    final = ecu_model.final_vectors(strip.vectors, strip.height, eco)
     field = [tuple(final[by][bx]) for by in range(strip.height) for bx in range(BLOCKS_PER_ROW)]
     return strip.height, field
 
@@ -312,10 +312,12 @@ def main():
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--no-pair", action="store_true", help="read every block on its own")
     parser.add_argument("--startup", type=int, default=1800, help="cycles from start to the first vector")
+    parser.add_argument("--eco", action="store_true", help="vectors of the ECO revision")
     args = parser.parse_args()
 
-    height, field = load_field(args.seed)
-    print("workload            strip seed %d, %d block rows, %d blocks" % (args.seed, height, len(field)))
+    height, field = load_field(args.seed, args.eco)
+    print("workload            strip seed %d, %d block rows, %d blocks, %s revision"
+          % (args.seed, height, len(field), "ECO" if args.eco else "base"))
     failure = check_mapping(args.mapping, height)
     if failure is not None:
         print("set mapping %s puts two lines of one block in one set: scale %d, v = (%d, %d), block (%d, %d)"

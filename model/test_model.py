@@ -98,6 +98,27 @@ class Projection(unittest.TestCase):
         moved = [(0, 0, 8, 0), (1, 0, -8, 0)]
         self.assertEqual(model.project(field(1, moved), 1, eco=True)[0][1], ((8, 0), 128, True))
 
+    def test_tie_outcomes(self):
+        # stored vector, new vector, base wins, eco wins
+        rows = [
+            ((0, 0), (-16, 0), False, True),
+            ((0, 0), (0, 16), False, True),
+            ((16, 0), (0, 0), False, False),
+            ((0, -16), (0, 0), False, False),
+            ((8, 0), (-8, 0), False, False),
+            ((0, 16), (-64, 0), False, False),
+            ((0, 0), (0, 0), False, False),
+        ]
+        for stored, new, base, eco in rows:
+            cell = (stored, 256, True)
+            self.assertEqual(model.wins(new, 256, cell), base, (stored, new))
+            self.assertEqual(model.wins(new, 256, cell, eco=True), eco, (stored, new))
+
+    def test_zero_vector_own_cell(self):
+        # so two zero vectors never meet on one cell
+        for bx, by in ((0, 0), (57, 3), (179, 143)):
+            self.assertEqual(model.candidates(bx, by, 0, 0), [(bx, by, 256)])
+
     def test_outside_dropped(self):
         # left, top, right and bottom
         moved = [(0, 0, -6, -6), (179, 0, 16, 0)]
@@ -219,6 +240,16 @@ class Compensation(unittest.TestCase):
         eco = model.frame(vectors, 1, prev_y, chroma, prev_y, chroma, eco=True)
         self.assertEqual(base[0][0], 0)
         self.assertEqual(eco[0][0], 6)
+
+
+class Cases(unittest.TestCase):
+
+    def test_tie_claim_checked(self):
+        import make_cases
+        case = make_cases.TIE_CASES['tie_moving_zero']
+        wrong = case._replace(meetings=[case.meetings[0]._replace(eco='new')] + case.meetings[1:])
+        with self.assertRaises(AssertionError):
+            make_cases.check_tie_case('tie_moving_zero', wrong, make_cases.tie_scene(wrong))
 
 
 class BandMap(unittest.TestCase):

@@ -1050,6 +1050,15 @@ module quiraing_ecu_tb;
     frame();
   endtask
 
+  // +ties adds the directed equal-weight cases after the collisions case
+  task automatic run_collisions();
+    string names [5] = '{"tie_zero_moving", "tie_moving_zero", "tie_moving_moving", "tie_near", "tie_far"};
+    run_case("collisions", 1'b0);
+    if ($test$plusargs("ties"))
+      foreach (names[index])
+        run_case(names[index], 1'b0);
+  endtask
+
   // watchdog
   initial begin
     #(2_000_000);
@@ -1103,7 +1112,7 @@ module quiraing_ecu_tb;
       "fabric_reset": run_fabric_reset();
       "reset_min": run_reset_min();
       "start_busy": run_start_busy();
-      "collisions": run_case("collisions", 1'b0);
+      "collisions": run_collisions();
       "random": run_case("random", 1'b1);
       default: fail($sformatf("unknown test %s", test));
     endcase
