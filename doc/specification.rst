@@ -254,7 +254,7 @@ The sizes are those of the macros' LEF views. The 14 macros take 1.205 + 0.193 +
 
 Every macro sits behind its wrapper (sram_2p_512x32, sram_2p_256x32, sram_1p_512x64). A_DLY and B_DLY are tied to 1, the write port's byte masks are tied high, and every BIST input is held inactive. Both ports of a two-port macro run on the same clock.
 
-At the slow corner read data is valid 6.6 ns after the macro's clock. DOUT therefore drives exactly one register, placed at the pins. With the macro clock at least 0.3 ns early (Clock tree), that register has 8.70 + 0.3 - 6.6 - 0.26 = 2.14 ns for the wire and its setup.
+At the slow corner read data is valid 6.6 ns after the macro's clock. DOUT therefore drives exactly one buffer (sg13g2_buf_2), placed at the pin, which drives one register beside it. The macros allow 64 fF on an output, and a register a few rows from the pin already came within 5 fF of that at the slow corner. With the macro clock at least 0.3 ns early (Clock tree), the buffer and register have 8.70 + 0.3 - 6.6 - 0.26 = 2.14 ns for the wire, the buffer and the setup.
 
 The inputs need up to 1.1 ns of hold at the slow corner (DIN at a clock slew of 0.19 ns). The early macro clock covers 0.3 to 0.5 ns of it, and hold delay cells at the macro pins cover the rest. About 800 are expected, half of them in the bank channels, and they are counted in the cell estimate and in the channel area.
 
@@ -297,6 +297,8 @@ north middle, between the bank columns      projector central logic, hole filler
 =========================================== ========================================================================================
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
+
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. During global placement no cell may therefore be placed above a cache pair, up to the bank column. A strip of 150 um at the west edge stays open for the logic behind the west pins. The cache logic then lies in the channel and between the pairs, and every net from the channel leaves towards the core centre. The blockages are removed after global placement, so that repair buffers and legalization are not constrained by them.
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 
@@ -369,6 +371,8 @@ The first synthesis (flow/synth.tcl with clock gates inferred for shared enables
 LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80,106 cells in the same synthesis, 850 fewer) but misses the block rate (9.47 cycles per block in the workload run), because 24 samples then fill the 8 read cycles exactly. LANES = 5 gains nothing over 4 (8.82 against 8.84). LANES is therefore 4, the value nearest 33,000 cells that meets the rate.
 
 The size in the specification's limits was first the estimate of about 33,000 cells. It was corrected to 81,000 cells, the first synthesis of the full design at LANES = 4, because the estimate left out the caches' run numbers and read groups and the 32-block lookahead that the block rate needs. The size check allows 1.5 times the planned size. The outline entered the limits at the same time as a goal of at most 7,370,000 um2 of die area, which is the 3,301.0 x 2,196.2 um core at 53 % starting utilization with its margin. Floorplan changes stay inside that outline.
+
+Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load.
 
 ECO provision
 -------------

@@ -1,4 +1,4 @@
-BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl
+BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl flow/parasitics.tcl
 
 .PHONY: cts groute droute repair-routed finish clock-tree-report power-sources
 

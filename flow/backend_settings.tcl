@@ -1,5 +1,5 @@
 # sessions
-set thread_count 4
+set thread_count 8
 
 # clock tree
 set insertion_delay_limit 3.0
@@ -13,6 +13,7 @@ set clock_buffer_distance 300
 set clock_repeater_distance 600
 set clock_max_fanout 8
 set clock_wire_layers {Metal4 Metal5}
+set channel_gap_limit 150.0
 
 # inferred gates are cloned until the registers of each copy span at most this
 set gate_clone_span 600.0

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -15,11 +16,11 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
 }
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $dont_use_cells
 
 # clock nets are routed on Metal4 and Metal5, so they are estimated there
-set_wire_rc -clock -layers $clock_wire_layers
+set_clock_rc $clock_wire_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -316,6 +317,59 @@ foreach gate $gates {
 }
 $ungated_driver setLocation {*}[$root getLocation]
 $ungated_driver setPlacementStatus PLACED
+
+# channels between facing macros, which open only at their ends
+set channels {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+foreach lower $macros {
+  foreach upper $macros {
+    set x0 [expr {max([$lower xMin], [$upper xMin])}]
+    set x1 [expr {min([$lower xMax], [$upper xMax])}]
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {$x1 > $x0 && $gap > 0 && $gap <= round($channel_gap_limit * $dbu)} {
+      lappend channels [list $x0 [$lower yMax] $x1 [$upper yMin]]
+    }
+  }
+}
+
+# The tool keeps its buffers out of the channels, and the routed net from such a
+# buffer to registers in a channel ran round the end of the macros at four times
+# its length. A tree buffer whose loads all lie in one channel goes to their
+# centre inside it.
+set moved_into_channels 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers || [[$inst findITerm X] getNet] eq "NULL"} {
+    continue
+  }
+  set points [lmap iterm [loads_of [$inst findITerm X]] {location_of $iterm}]
+  lassign [location_of [$inst findITerm X]] own_x own_y
+  foreach channel $channels {
+    lassign [lmap value $channel {expr {$value / double($dbu)}}] x0 y0 x1 y1
+    set inside 1
+    foreach point $points {
+      lassign $point x y
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        set inside 0
+        break
+      }
+    }
+    if {!$inside || ($own_x >= $x0 && $own_x <= $x1 && $own_y >= $y0 && $own_y <= $y1)} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved_into_channels
+    break
+  }
+}
+puts "tree buffers moved into macro channels: $moved_into_channels"
 
 # lane gates back on the compensator's gate buffer, beside its tree
 proc gate_buffer_net {gate} {

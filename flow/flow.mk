@@ -56,7 +56,7 @@ $(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/4_pdn.hash
 pdn: $(FLOW_BUILD)/4_pdn.odb
 
 # global placement, scan stitching, repair and detailed placement
-$(FLOW_BUILD)/5_place.hash: flow-force flow/place.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_BUILD)/4_pdn.odb
+$(FLOW_BUILD)/5_place.hash: flow-force flow/place.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SDC) $(FLOW_BUILD)/4_pdn.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/6_dpl.odb: $(FLOW_BUILD)/5_place.hash

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -16,7 +17,8 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform_dir/setRC.tcl
+set_corner_rc
+set_clock_rc $clock_wire_layers
 set_dont_use $dont_use_cells
 
 # routing layers, with TopMetal1 left to the grid. The clock takes Metal4 and

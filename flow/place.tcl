@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 set_thread_count $::env(FLOW_THREADS)
@@ -16,15 +17,95 @@ read_sdc $::env(FLOW_SDC)
 # scan_en and scan_mode stay free in the flow, so that repair buffers their nets
 # and shift paths get hold repair; sign-off holds them by case analysis per mode
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# No cell is placed above a cache pair during global placement. The pair's
+# channel opens only at its two ends, so a net from the channel to a cell above
+# the upper sram ran round the macro (258 fF on an o21ai_1 in the second sign-off
+# run), and the cache logic now stays between the pairs instead. A strip at the
+# west edge stays open for the logic behind the west pins.
+set cache_shadow_strip 150.0
+set core [$block getCoreArea]
+set shadows {}
+foreach cache {0 1} {
+  set pair {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "u_compensator.g_cache?$cache?.u_store.*" [string map {\\ ""} [$inst getName]]]} {
+      lappend pair [$inst getBBox]
+    }
+  }
+  if {[llength $pair] != 2} {
+    error "cache $cache: expected two srams, found [llength $pair]"
+  }
+  set x0 [expr {min([[lindex $pair 0] xMin], [[lindex $pair 1] xMin])}]
+  set x1 [expr {max([[lindex $pair 0] xMax], [[lindex $pair 1] xMax])}]
+  set y0 [expr {max([[lindex $pair 0] yMax], [[lindex $pair 1] yMax])}]
+
+  # up to the next macro above the pair
+  set y1 [$core yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] >= $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      set y1 [expr {min($y1, [$box yMin] - round($macro_halo * $dbu))}]
+    }
+  }
+  if {$x0 - [$core xMin] < [$core xMax] - $x1} {
+    set x0 [expr {[$core xMin] + round($cache_shadow_strip * $dbu)}]
+  } else {
+    set x1 [$core xMax]
+  }
+  lappend shadows [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  puts [format "cache %d shadow: %.1f %.1f %.1f %.1f" $cache [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
 
 # global placement
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
 
+# repair and legalisation may use the shadows again
+foreach shadow $shadows {
+  odb::dbBlockage_destroy $shadow
+}
+
+# Every sram output drives one buffer at its pin. The macros allow 64 fF on an
+# output, which a capture register a few rows away already came close to.
+set sram_output_buffer sg13g2_buf_2
+set buffer_master [[ord::get_db] findMaster $sram_output_buffer]
+set buffer_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[$macro yMin] - round(($macro_halo + 4.0) * $dbu)}]
+    } else {
+      set y [expr {[$macro yMax] + round($macro_halo * $dbu)}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_out_$buffer_count]
+    set pin_net [odb::dbNet_create $block sram_out_net_$buffer_count]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffer_count
+  }
+}
+puts "sram output buffers $buffer_count"
+
 # scan chains by location
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc clock_source {net} {
   while {$net ne "NULL"} {
@@ -145,9 +226,76 @@ foreach {domain first count} $chain_plan {
 close $file
 puts [exec cat $reports/scan_chains.txt]
 
-# one tie cell for every few loads, within the kit's fanout limit
+# Synthesis leaves one tie cell of each kind for the whole design, mostly on the
+# reset pins of flops without a reset. Nearby loads are taken in bands, west to
+# east, and each group of up to the kit's fanout limit gets a tie at its middle.
+set db [ord::get_db]
+set tie_count 0
 foreach tie [list $tie_low $tie_high] {
-  repair_tie_fanout -separation $tie_separation -max_fanout $tie_max_fanout [lindex [get_lib_pins */[join $tie /]] 0]
+  lassign $tie cell pin
+  set old_ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend old_ties $inst
+    }
+  }
+  set loads {}
+  foreach inst $old_ties {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set net_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend net_loads [list [expr {$y / round($tie_band * $dbu)}] $x $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend net_loads [list [expr {[$box yMin] / round($tie_band * $dbu)}] [$box xMin] $bterm]
+    }
+
+    # ports leave the net first, since destroying a net destroys its ports
+    foreach load $net_loads {
+      [lindex $load 2] disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend loads {*}$net_loads
+  }
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
+    lassign $load band x object
+    if {[llength $group] == $tie_max_fanout || ([llength $group] > 0 &&
+        ($band != [lindex $group 0 0] || $x - [lindex $group 0 1] > round($tie_reach * $dbu)))} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  set master [$db findMaster $cell]
+  foreach group $groups {
+    set tie [odb::dbInst_create $block $master tie_${cell}_$tie_count]
+    set net [odb::dbNet_create $block tie_${cell}_net_$tie_count]
+    [$tie findITerm $pin] connect $net
+    set xs {}
+    set ys {}
+    foreach load $group {
+      [lindex $load 2] connect $net
+      lappend xs [lindex $load 1]
+      lappend ys [expr {[lindex $load 0] * round($tie_band * $dbu)}]
+    }
+    $tie setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex $ys 0]
+    $tie setPlacementStatus PLACED
+    incr tie_count
+  }
+  puts "$cell: [llength $loads] loads on [llength $groups] tie cells"
 }
 
 # spare gates in the bank channels for the functional change, inputs tied low.

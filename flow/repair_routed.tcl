@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -16,20 +17,13 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform_dir/setRC.tcl
+set_corner_rc
+set_clock_rc $clock_wire_layers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
 
-# extracted parasitics, the same file at both corners
 define_process_corner -ext_model_index 0 X
-proc extract_both {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/$name.spef
-  }
-}
 
 proc slack_summary {label} {
   set lines {}
@@ -43,7 +37,7 @@ proc slack_summary {label} {
   return [join $lines \n]
 }
 
-extract_both 9_droute
+extract_corners 9_droute
 set summary [list [slack_summary routed]]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_setup.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_slow.txt
@@ -154,7 +148,7 @@ if {$violations > 0} {
 }
 write_db $build/10_repair.odb
 
-extract_both 10_repair
+extract_corners 10_repair
 lappend summary [slack_summary repaired]
 set file [open $reports/repair_routed.txt w]
 puts $file [join $summary \n]

@@ -76,6 +76,7 @@ set place_timing_driven 1
 set place_setup_margin 0.0
 set place_repair_passes 20
 set spares_per_channel 42
-set tie_separation 5.0
+set tie_band 20.0
+set tie_reach 40.0
 set tie_max_fanout 8
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_nand2_1}

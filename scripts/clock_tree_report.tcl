@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -24,8 +25,8 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers $clock_wire_layers
+set_corner_rc
+set_clock_rc $clock_wire_layers
 
 # extracted parasitics once routed, placement estimates before
 set block [ord::get_db_block]
@@ -38,12 +39,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $reports/clock_tree.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/clock_tree.spef
-  }
-  set parasitics extracted
+  extract_corners clock_tree
+  set parasitics "extracted, capacitance scaled by corner"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
