@@ -298,7 +298,7 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. During global placement no cell may therefore be placed above a cache pair, up to the bank column. A strip of 150 um at the west edge stays open for the logic behind the west pins. The cache logic then lies in the channel and between the pairs, and every net from the channel leaves towards the core centre. The blockages are removed after global placement, so that repair buffers and legalization are not constrained by them.
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree).
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 

@@ -22,53 +22,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# No cell is placed above a cache pair during global placement. The pair's
-# channel opens only at its two ends, so a net from the channel to a cell above
-# the upper sram ran round the macro (258 fF on an o21ai_1 in the second sign-off
-# run), and the cache logic now stays between the pairs instead. A strip at the
-# west edge stays open for the logic behind the west pins.
-set cache_shadow_strip 150.0
-set core [$block getCoreArea]
-set shadows {}
-foreach cache {0 1} {
-  set pair {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "u_compensator.g_cache?$cache?.u_store.*" [string map {\\ ""} [$inst getName]]]} {
-      lappend pair [$inst getBBox]
-    }
-  }
-  if {[llength $pair] != 2} {
-    error "cache $cache: expected two srams, found [llength $pair]"
-  }
-  set x0 [expr {min([[lindex $pair 0] xMin], [[lindex $pair 1] xMin])}]
-  set x1 [expr {max([[lindex $pair 0] xMax], [[lindex $pair 1] xMax])}]
-  set y0 [expr {max([[lindex $pair 0] yMax], [[lindex $pair 1] yMax])}]
-
-  # up to the next macro above the pair
-  set y1 [$core yMax]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box yMin] >= $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-      set y1 [expr {min($y1, [$box yMin] - round($macro_halo * $dbu))}]
-    }
-  }
-  if {$x0 - [$core xMin] < [$core xMax] - $x1} {
-    set x0 [expr {[$core xMin] + round($cache_shadow_strip * $dbu)}]
-  } else {
-    set x1 [$core xMax]
-  }
-  lappend shadows [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  puts [format "cache %d shadow: %.1f %.1f %.1f %.1f" $cache [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-}
-
 # global placement
 global_placement -density $place_density {*}[expr {$place_timing_driven ? "-timing_driven" : ""}]
-
-# repair and legalisation may use the shadows again
-foreach shadow $shadows {
-  odb::dbBlockage_destroy $shadow
-}
 
 # Every sram output drives one buffer at its pin. The macros allow 64 fF on an
 # output, which a capture register a few rows away already came close to.

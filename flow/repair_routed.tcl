@@ -118,7 +118,9 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-global_route -end_incremental -congestion_report_file $reports/repair_routed_congestion.rpt
+# detailed routing judges what the repair's buffers leave, so a little
+# global overflow here does not stop the stage
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_routed_congestion.rpt
 lappend summary "cells added or resized [llength $changed_cells], nets with changed pins $touched"
 
 # Every signal wire is removed and routed again from the guides. Rerouting only
