@@ -12,6 +12,7 @@ include tests/checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG := signoff/quiraing_ecu.toml
 

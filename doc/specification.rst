@@ -265,6 +265,8 @@ clk_core enters at the middle of the south edge and is driven from a root at the
 
 Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
 
+The tree builder keeps its buffers out of the channels between macros. A tree buffer whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, because the routed net from a buffer above a cache pair to registers in its channel ran round the end of the macros at four times its length.
+
 Scan
 ----
 
