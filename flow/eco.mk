@@ -1,0 +1,27 @@
+BASE_BUILD ?= build/flow
+ECO_BUILD ?= $(ECO_FLOW_BUILD)
+ECO_THREADS ?= 8
+ECO_NETLIST ?= $(ECO_FLOW_BUILD)/1_synth.v
+
+ECO_ENV = BASE_BUILD=$(BASE_BUILD) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) ECO_STOP=$(ECO_STOP) \
+  TMPDIR=/tmp TERM=xterm QT_QPA_PLATFORM=offscreen
+ECO_LOGS = $(ECO_BUILD)/logs
+
+.PHONY: eco-layout eco-netlist
+
+# synthesis of the patched copy, by eco-synth
+$(ECO_FLOW_BUILD)/1_synth.v: $(ECO_DIR)/src.done flow/synth.tcl flow/settings.tcl
+	$(MAKE) --no-print-directory eco-synth
+
+eco-netlist: $(ECO_NETLIST)
+
+# spare rewiring on the routed base, routing, fill and stream;
+# ECO_STOP=groute stops ahead of detailed routing with the timing at global route
+$(ECO_BUILD)/final.gds: flow/eco.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(BASE_BUILD)/final.odb $(ECO_NETLIST)
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	  || (rm -f $@; tail -20 $(ECO_LOGS)/eco.log; exit 1)
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds
+
+eco-layout: $(ECO_BUILD)/final.gds

@@ -1,0 +1,537 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+
+# band word fields
+set vector_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 23 24 25 26 27 28 29 30 31}
+set weight_bits {14 15 16 17 18 19 20 21 22}
+
+# The tie rule of every bank as gates on the bank's own nets. Inputs name a bit
+# of new_word (n) or of the stored_word mux (s), another gate of the list, or the
+# old compare result (base). The last gate drives the compare net in its place.
+set tie_gates {}
+foreach k {0 1 2 3 4 5 6 7} {
+  lappend tie_gates [list x$k xor2 n[lindex $weight_bits $k] s[lindex $weight_bits $k]]
+}
+# the ninth weight bit as four nand2, which the channels hold in plenty
+lappend tie_gates {h1 nand2 n22 s22} {h2 nand2 n22 h1} {h3 nand2 s22 h1} {x8 nand2 h2 h3}
+foreach side {s n} group {s z} {
+  for {set k 0} {$k < 5} {incr k} {
+    set inputs {}
+    foreach bit [lrange $vector_bits [expr {4 * $k}] [expr {4 * $k + 3}]] {
+      lappend inputs $side$bit
+    }
+    lappend tie_gates [list $group$k nor4 {*}$inputs]
+  }
+  lappend tie_gates [list ${group}5 nor2 $side[lindex $vector_bits 20] $side[lindex $vector_bits 21]]
+}
+lappend tie_gates \
+  {m1 nand4 z0 z1 z2 z3} {m2 nand2 z4 z5} {still_new nor2 m1 m2} \
+  {e0 nor4 x0 x1 x2 x3} {u1 or2 x4 x5} {u2 or2 x6 x7} {u3 or2 u1 u2} {e1 inv u3} \
+  {p1 nand4 s0 s1 s2 s3} {p2 nand4 s4 s5 e0 e1} \
+  {g1 nor2 p1 p2} {g2 nor2 x8 still_new} \
+  {lost aoi21 g1 g2 base} {win inv lost}
+
+# Each function with the spares that can take it, then the new cell. A mux2 with
+# its select on the data input A1 is an OR, and an a21oi with both AND inputs
+# joined is a NOR.
+set cell_options {
+  xor2  {{spare sg13g2_xor2_1 X {A B}} {new sg13g2_xor2_1 X {A B}}}
+  nand2 {{spare sg13g2_nand2_1 Y {A B}} {new sg13g2_nand2_1 Y {A B}}}
+  nor2  {{spare sg13g2_nor2_1 Y {A B}} {spare sg13g2_a21oi_1 Y {{A1 A2} B1}} {new sg13g2_nor2_1 Y {A B}}}
+  or2   {{spare sg13g2_mux2_1 X {A0 {A1 S}}} {new sg13g2_or2_1 X {A B}}}
+  inv   {{spare sg13g2_inv_1 Y {A}} {new sg13g2_inv_1 Y {A}}}
+  aoi21 {{spare sg13g2_a21oi_1 Y {A1 A2 B1}} {new sg13g2_a21oi_1 Y {A1 A2 B1}}}
+  nor4  {{new sg13g2_nor4_1 Y {A B C D}}}
+  nand4 {{new sg13g2_nand4_1 Y {A B C D}}}
+}
+
+# A spare further than this from where its gate belongs costs more in wire
+# delay on the loop than a new cell.
+set spare_reach 500.0
+
+set base $::env(BASE_BUILD)
+set build $::env(ECO_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $droute_thread_count
+
+read_db $base/final.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+
+# extracted parasitics, the same file at both corners
+define_process_corner -ext_model_index 0 X
+proc extract_both {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+
+proc loop_pins {} {
+  return [concat [get_pins -hierarchical *u_loop.u_bank.u_macro/A_WEN] [get_pins -hierarchical *u_loop.wr_q*/D]]
+}
+
+proc loop_slack {} {
+  set path [find_timing_paths -to [loop_pins] -path_delay max -corner slow]
+  return [sta::time_sta_ui [$path slack]]
+}
+
+proc slack_summary {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+  }
+  lappend lines [format "%s: collision loop setup slow %.3f ns" $label [loop_slack]]
+  return [join $lines \n]
+}
+
+extract_both eco_base
+set summary [list [slack_summary base]]
+puts [lindex $summary end]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+remove_fillers
+global_route -start_incremental
+
+# what each cell and net looked like before the change
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set net_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set net_before([$net getName]) [lsort $pins]
+}
+
+# netlist queries
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"}]
+}
+
+proc inputs_of {inst} {
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+
+# the net ahead of buffers and inverters
+proc source_net {net} {
+  while {[set out [driver $net]] ne "NULL" && [is_repeater [$out getInst]]} {
+    set net [[lindex [inputs_of [$out getInst]] 0] getNet]
+  }
+  return $net
+}
+
+# nets in the combinational fan-in, down to registers and the nets in stop
+proc fanin {nets stop} {
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] $net
+    set out [driver $net]
+    if {$net in $stop || $out eq "NULL" || [is_register [$out getInst]]} {
+      continue
+    }
+    foreach iterm [inputs_of [$out getInst]] {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return [dict values $seen]
+}
+
+proc location {iterm} {
+  return [[$iterm getInst] getLocation]
+}
+
+# spare gates by bank channel, each channel where its row of spares lies
+set spares {}
+set channel_rows {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_\d+$} [$inst getName] -> channel]} {
+    dict lappend spares $channel $inst
+    dict lappend channel_rows $channel [$inst getLocation]
+  }
+}
+if {[dict size $spares] == 0} {
+  error "no spare gates in the base database"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set banks {}
+set new_cells {}
+set used_spares {}
+set touched_nets {}
+foreach macro [$block getInsts] {
+  if {![regexp {^(.*u_loop\.)u_bank\.u_macro$} [$macro getName] -> prefix]} {
+    continue
+  }
+  regexp {g_bank\\\[(\d+)\\\]} $prefix -> bank
+
+  # the channel next to the bank's pin edge
+  set box [$macro getBBox]
+  set channel ""
+  set best ""
+  dict for {index points} $channel_rows {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + min(abs($y - [$box yMin]), abs($y - [$box yMax]))}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set channel $index
+    }
+  }
+
+  # win is loop_active NAND the old compare result ahead of the macro's A_WEN
+  set enable [source_net [[$macro findITerm A_WEN] getNet]]
+  set gate [[driver $enable] getInst]
+  set active [[$block findInst "${prefix}loop_active\$_DFF_PN0_"] findITerm Q]
+  set compare ""
+  if {[string match sg13g2_nand2_* [[$gate getMaster] getName]]} {
+    foreach iterm [inputs_of $gate] {
+      if {[source_net [$iterm getNet]] ne [$active getNet]} {
+        set compare [$iterm getNet]
+      }
+    }
+  }
+  if {$compare eq "" || [llength [inputs_of $gate]] != 2} {
+    error "bank $bank: A_WEN is not driven by loop_active NAND a compare net"
+  }
+
+  # every path from the compare logic to A_WEN and to the wr_q inputs must pass
+  # the compare net, or the change would reach only part of the loop; gates that
+  # the compare shares with the stored_word mux are left out
+  set stored_nets {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend stored_nets [$block findNet "${prefix}stored_word\\\[$bit\\\]"]
+  }
+  set mux_logic {}
+  foreach net [fanin $stored_nets {}] {
+    dict set mux_logic [$net getName] 1
+  }
+  set compare_logic {}
+  foreach net [fanin [list $compare] {}] {
+    set out [driver $net]
+    if {$net ne $compare && $out ne "NULL" && ![is_register [$out getInst]] && ![is_repeater [$out getInst]]
+        && ![dict exists $mux_logic [$net getName]]} {
+      dict set compare_logic [$net getName] 1
+    }
+  }
+  set endpoints [list [[$macro findITerm A_WEN] getNet]]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend endpoints [[[$block findInst "${prefix}wr_q\\\[$bit\\\]\$_DFF_P_"] findITerm D] getNet]
+  }
+  foreach net [fanin $endpoints [list $compare]] {
+    if {[dict exists $compare_logic [$net getName]]} {
+      error "bank $bank: [$net getName] reaches the loop's registers past the compare net"
+    }
+  }
+
+  # the bank's inputs to the tie rule
+  set signals {}
+  foreach bit [concat $vector_bits $weight_bits] {
+    set flop [$block findInst "${prefix}new_word\\\[$bit\\\]\$_DFF_P_"]
+    set stored [$block findNet "${prefix}stored_word\\\[$bit\\\]"]
+    if {$flop eq "NULL" || $stored eq "NULL"} {
+      error "bank $bank: new_word or stored_word bit $bit not found"
+    }
+    dict set signals n$bit [[$flop findITerm Q] getNet]
+    dict set signals s$bit $stored
+  }
+
+  # Each gate is aimed at the mean of its sources and the old compare gate,
+  # which pulls the tree along the bank's pins toward the loop's write enable.
+  set compare_driver [driver $compare]
+  set points [dict create base [location $compare_driver]]
+  foreach entry $tie_gates {
+    set inputs [lassign $entry name function]
+    lassign [location $compare_driver] x y
+    foreach input $inputs {
+      if {[dict exists $points $input]} {
+        lassign [dict get $points $input] input_x input_y
+      } else {
+        lassign [location [driver [dict get $signals $input]]] input_x input_y
+      }
+      set x [expr {$x + $input_x}]
+      set y [expr {$y + $input_y}]
+    }
+    dict set points $name [list [expr {$x / ([llength $inputs] + 1)}] [expr {$y / ([llength $inputs] + 1)}]]
+  }
+  dict set banks $bank [dict create channel $channel compare $compare driver $compare_driver signals $signals points $points]
+  puts "bank $bank: compare net [$compare getName], channel $channel"
+}
+
+# Spares go to gates channel by channel, closest pairs first, within reach;
+# a gate takes its first kind of spare before the second.
+set reach [expr {round($spare_reach * $dbu)}]
+set assigned {}
+dict for {channel channel_spares} $spares {
+  set pairs {}
+  dict for {bank info} $banks {
+    if {[dict get $info channel] ne $channel} {
+      continue
+    }
+    foreach entry $tie_gates {
+      lassign $entry name function
+      lassign [dict get $info points $name] x y
+      set rank 0
+      foreach option [dict get $cell_options $function] {
+        lassign $option kind master_name
+        if {$kind eq "spare"} {
+          foreach spare $channel_spares {
+            if {[[$spare getMaster] getName] ne $master_name} {
+              continue
+            }
+            lassign [$spare getLocation] spare_x spare_y
+            set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+            if {$distance <= $reach} {
+              lappend pairs [list $rank $distance $bank $name $spare $option]
+            }
+          }
+        }
+        incr rank
+      }
+    }
+  }
+  set taken {}
+  foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
+    lassign $pair rank distance bank name spare option
+    if {[dict exists $assigned $bank,$name] || [dict exists $taken $spare]} {
+      continue
+    }
+    dict set assigned $bank,$name [list $spare $option]
+    dict set taken $spare 1
+  }
+}
+
+dict for {bank info} $banks {
+  dict with info {}
+
+  # the old compare result moves to a net of its own
+  set base_net [odb::dbNet_create $block eco_${bank}_base]
+  $driver disconnect
+  $driver connect $base_net
+  dict set signals base $base_net
+  lappend touched_nets $compare $base_net
+
+  foreach entry $tie_gates {
+    set inputs [lassign $entry name function]
+    set nets {}
+    foreach input $inputs {
+      lappend nets [dict get $signals $input]
+    }
+    if {[dict exists $assigned $bank,$name]} {
+      lassign [dict get $assigned $bank,$name] inst choice
+      lappend used_spares $inst
+    } else {
+      set choice [lindex [dict get $cell_options $function] end]
+      set inst [odb::dbInst_create $block [$db findMaster [lindex $choice 1]] eco_${bank}_$name]
+      lassign [dict get $points $name] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend new_cells $inst
+    }
+    lassign $choice kind master_name output pins
+
+    # a used spare is released from its tie cell
+    $inst setDoNotTouch 0
+    foreach iterm [inputs_of $inst] {
+      set tie_net [$iterm getNet]
+      $tie_net setDoNotTouch 0
+      $iterm disconnect
+      lappend touched_nets $tie_net
+    }
+    foreach group $pins net $nets {
+      foreach pin $group {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    if {$name eq "win"} {
+      set out_net $compare
+    } else {
+      set out_net [odb::dbNet_create $block eco_${bank}_$name]
+    }
+    [$inst findITerm $output] connect $out_net
+    dict set signals $name $out_net
+    lappend touched_nets {*}$nets $out_net
+  }
+}
+
+# new cells are legalised, every other cell stays put
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# cells added, resized or moved against the base, fill aside
+proc changed_cells {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $::fill_cells} {
+      continue
+    }
+    set name [$inst getName]
+    if {![info exists ::cell_before($name)]} {
+      lappend changed "added $name $master"
+    } elseif {[lindex $::cell_before($name) 0] ne $master} {
+      lappend changed "resized $name $master"
+    } elseif {[lrange $::cell_before($name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      lappend changed "moved $name $master"
+    }
+  }
+  return $changed
+}
+set changed [changed_cells]
+lappend summary "spares rewired [llength $used_spares], cells added, resized or moved [llength $changed]"
+puts [lindex $summary end]
+
+# wires of every net whose pins changed; the incremental global route then
+# gives them new guides
+set changed_nets 0
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed_nets
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+lappend summary "nets with changed pins $changed_nets"
+
+estimate_parasitics -global_routing
+lappend summary [format "global route: collision loop setup slow %.3f ns" [loop_slack]]
+puts [lindex $summary end]
+report_checks -to [loop_pins] -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/eco_groute_loop.txt
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
+  write_db $build/eco_groute.odb
+  puts [join $summary \n]
+  exit
+}
+
+# Every signal wire is removed and routed again from the guides. With the base's
+# wires kept, the router read those with extended ends at macro and port pins as
+# diagonal segments (DRT-1010), and with those nets also removed it started from
+# over a million shorts.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+# diodes with a margin on the ratio, in rounds, since each detailed route can
+# leave a few nets over the limit
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+  detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+set violations [detailed_route_num_drvs]
+lappend summary "router violations $violations" "antenna violations $antennas"
+if {$violations > 0} {
+  write_db $build/eco_failed.odb
+  error "routing after the change left $violations violations, see $reports/eco_drc.rpt"
+}
+
+# antenna diodes count against the change too
+set changed [changed_cells]
+lappend summary "cells added, resized or moved after antenna repair [llength $changed]"
+set file [open $reports/eco_cells.txt w]
+puts $file [join [concat [lmap spare $used_spares {list rewired [$spare getName] [[$spare getMaster] getName]}] $changed] \n]
+close $file
+
+# fill, supplies and the final views
+filler_placement $fill_cells
+check_placement
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/eco_grid_$net.txt
+}
+
+write_db $build/final.odb
+save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/routed.png
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# the technology's LEF paths count from the DEF's folder, or the stream loses its vias
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/sg13g2.lyt --output $build/final.lyt --reference-dir $build \
+  --lef-files $tech_lef $cell_lef {*}$macro_lefs --map-files $platform_dir/sg13g2.map
+set ::env(GDS_ALLOW_EMPTY) $empty_gds_cells
+exec klayout -zz -rd design_name=[$block getName] -rd in_def=$build/final.def \
+  -rd in_files=[join [concat [list $cell_gds_file] $sram_gds_files]] -rd seal_file= \
+  -rd out_file=$build/final.gds -rd tech_file=$build/final.lyt -rd layer_map=$platform_dir/sg13g2.map \
+  -r $::env(FLOW_HOME)/util/def2stream.py >& $reports/eco_stream.log
+foreach line [split [exec cat $reports/eco_stream.log] \n] {
+  if {[string match Warning:* $line] && ![string match "*purpose 'BLOCKAGE'*" $line]} {
+    error "stream: $line"
+  }
+}
+
+extract_both final
+lappend summary [slack_summary eco]
+set file [open $reports/eco.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/eco_hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/eco_hold_fast.txt
+report_checks -to [loop_pins] -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/eco_loop.txt
