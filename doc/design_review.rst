@@ -69,7 +69,7 @@ Findings
      - Built from new cells, the ECO needs about 30 cells a bank, 240 in all, against the 200 allowed.
      - minor
      - At least 40 tied-off spare gates in each bank channel, placed after global placement, free rows in the channels, and 1.0 ns of loop slack kept in the base.
-     - the ECO run's cells_added, cells_resized and cells_moved. Not run yet.
+     - the ECO run's cells_added, cells_resized and cells_moved. The first trial on the second routed layout rewired 134 spares and added 170 cells and 70 antenna diodes (240), and left the loop at -1.325 ns after extraction, so the finding stands open (runs, ECO trials).
    * - S1
      - Vector bursts of 128 bytes crossed 4 KB boundaries at bases that are multiples of 64 only. From VEC_BASE 0x10000040 the burst at 0x10000FC0 runs to 0x1000103F.
      - serious

@@ -1,0 +1,31 @@
+ECO trials
+==========
+
+The ECO stage (flow/eco.tcl, make eco-layout) starts from a routed base database. In each bank it finds the compare net that drives the SRAM's A_WEN and the select of the wr_q mux, moves the old compare result to a new net, and drives the original net with ``compare | tie_taken``. The added term is built from the spare gates in the bank's channel, nearest first and within a reach, and from new cells where no spare fits. The stage then routes, repairs antennas, fills and streams out.
+
+First trial
+-----------
+
+Run on the second routed layout (build/flow_b/final.odb) with a spare reach of 500 um, output in build/eco_dev.
+
+================================ ================ =================
+figure                           base, extracted  ECO, extracted
+================================ ================ =================
+slow setup WNS                   +0.041 ns        -1.325 ns (TNS -42.551)
+slow hold WNS                    +0.052 ns        +0.031 ns
+fast setup / hold WNS            +2.755 / +0.030  +2.742 / +0.019
+collision loop setup, slow       +2.570 ns        -1.325 ns
+spares rewired                   -                134
+cells added                      -                240 (170 gates, 70 antenna diodes)
+router and antenna violations    -                0 and 0
+================================ ================ =================
+
+The base figures of this trial are the flow's nominal extraction of that run. The ECO's figures use sign-off's capacitance scale.
+
+Rerouting only the changed nets stopped the router on 75 untouched nets of the base, whose wires at macro and port pins it read back as diagonal segments (DRT-1010). Destroying those wires as well started detailed routing at about 1.26 million shorts. The stage therefore removes every signal wire and routes again from the guides, as the routed repair does, and the new routes needed 70 antenna diodes.
+
+The loop failed because the leaf gates of the new term took spares up to 500 um from their stored_word bits. The worst path runs through the ninth weight bit over three nand2 spares in series, each driving 0.07 to 0.12 pF, about 3.7 ns in all. Global route had estimated that path 1.85 ns faster. Shorter reaches traded cells for slack at global route: 200 um gave 206 cells and +1.0 ns, 400 um gave 182 cells and +1.18 ns, 600 um gave 158 cells and +0.20 ns.
+
+The changed logic of every bank was proved equivalent to the collision section of the patched RTL with Yosys (miter and SAT on the cones of A_WEN, wr_q and stored_word). The same check fails on the base netlist against the patched RTL. The testbench was not run on the ECO netlist.
+
+Open: both the 200-cell budget and the loop's slack were missed in this trial.
