@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/parasitics.tcl
 
 # band word fields
 set vector_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 23 24 25 26 27 28 29 30 31}
@@ -7,29 +8,28 @@ set weight_bits {14 15 16 17 18 19 20 21 22}
 
 # The tie rule of every bank as gates on the bank's own nets. Inputs name a bit
 # of new_word (n) or of the stored_word mux (s), another gate of the list, or the
-# old compare result (base). The last gate drives the compare net in its place.
+# loop_force register (force). The last gate takes the compare gate's input from
+# the inverted loop_force, so the compare gate keeps driving the compare net.
 set tie_gates {}
-foreach k {0 1 2 3 4 5 6 7} {
-  lappend tie_gates [list x$k xor2 n[lindex $weight_bits $k] s[lindex $weight_bits $k]]
+for {set k 0} {$k < 9} {incr k} {
+  lappend tie_gates [list d$k xor2 n[lindex $weight_bits $k] s[lindex $weight_bits $k]]
 }
-# the ninth weight bit as four nand2, which the channels hold in plenty
-lappend tie_gates {h1 nand2 n22 s22} {h2 nand2 n22 h1} {h3 nand2 s22 h1} {x8 nand2 h2 h3}
-foreach side {s n} group {s z} {
-  for {set k 0} {$k < 5} {incr k} {
-    set inputs {}
-    foreach bit [lrange $vector_bits [expr {4 * $k}] [expr {4 * $k + 3}]] {
-      lappend inputs $side$bit
-    }
-    lappend tie_gates [list $group$k nor4 {*}$inputs]
-  }
-  lappend tie_gates [list ${group}5 nor2 $side[lindex $vector_bits 20] $side[lindex $vector_bits 21]]
-}
-lappend tie_gates \
-  {m1 nand4 z0 z1 z2 z3} {m2 nand2 z4 z5} {still_new nor2 m1 m2} \
-  {e0 nor4 x0 x1 x2 x3} {u1 or2 x4 x5} {u2 or2 x6 x7} {u3 or2 u1 u2} {e1 inv u3} \
-  {p1 nand4 s0 s1 s2 s3} {p2 nand4 s4 s5 e0 e1} \
-  {g1 nor2 p1 p2} {g2 nor2 x8 still_new} \
-  {lost aoi21 g1 g2 base} {win inv lost}
+lappend tie_gates {e0 nor4 d0 d1 d2 d3} {e1 nor4 d4 d5 d6 d7} {unequal nand2 e0 e1}
+
+# stored vector, in the two pin groups of the word
+lappend tie_gates {a0 nor4 s0 s1 s2 s3} {a1 nor4 s4 s5 s6 s7} {a2 nor4 s8 s9 s10 s11} \
+  {a3 inv s12} {low nand4 a0 a1 a2 a3}
+lappend tie_gates {b0 nor4 s23 s24 s25 s26} {b1 nor4 s27 s28 s29 s30} {b2 inv s31} \
+  {high nand3 b0 b1 b2}
+lappend tie_gates {stored_zero nor4 low high d8 unequal}
+
+# The new vector arrives from a register early in the cycle, so its test is
+# built mostly from two-input spares.
+lappend tie_gates {c0 nor4 n0 n1 n2 n3} {c1 nor4 n4 n5 n6 n7} {c2 nor4 n8 n9 n10 n11} \
+  {y0 nor2 n12 n23} {y1 nor2 n24 n25} {y2 nor2 n26 n27} {y3 nor2 n28 n29} {y4 nor2 n30 n31} \
+  {g0 nand2 c0 c1} {g1 nand2 c2 y0} {g2 nand2 y1 y2} {g3 nand2 y3 y4} \
+  {h0 or2 g0 g1} {h1 or2 g2 g3} {moves or2 h0 h1}
+lappend tie_gates {keep aoi21 stored_zero moves force}
 
 # Each function with the spares that can take it, then the new cell. A mux2 with
 # its select on the data input A1 is an OR, and an a21oi with both AND inputs
@@ -41,19 +41,25 @@ set cell_options {
   or2   {{spare sg13g2_mux2_1 X {A0 {A1 S}}} {new sg13g2_or2_1 X {A B}}}
   inv   {{spare sg13g2_inv_1 Y {A}} {new sg13g2_inv_1 Y {A}}}
   aoi21 {{spare sg13g2_a21oi_1 Y {A1 A2 B1}} {new sg13g2_a21oi_1 Y {A1 A2 B1}}}
+  nand3 {{new sg13g2_nand3_1 Y {A B C}}}
   nor4  {{new sg13g2_nor4_1 Y {A B C D}}}
   nand4 {{new sg13g2_nand4_1 Y {A B C D}}}
 }
 
-# A spare further than this from where its gate belongs costs more in wire
-# delay on the loop than a new cell.
-set spare_reach 500.0
+# Gates behind the stored word are on the collision loop and take a spare only
+# within the first reach; the new vector's gates take any spare of the channel.
+set loop_reach 250.0
+set side_reach 2000.0
+
+# limits of the change
+set cell_budget 200
+set loop_slack_limit 0.0
 
 set base $::env(BASE_BUILD)
 set build $::env(ECO_BUILD)
 set reports $build/reports
 file mkdir $reports
-set_thread_count $droute_thread_count
+set_thread_count $::env(ECO_THREADS)
 
 read_db $base/final.odb
 define_corners slow fast
@@ -66,20 +72,12 @@ foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform_dir/setRC.tcl
+set_corner_rc
+set_clock_rc $clock_wire_layers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
-
-# extracted parasitics, the same file at both corners
 define_process_corner -ext_model_index 0 X
-proc extract_both {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/$name.spef
-  }
-}
 
 proc loop_pins {} {
   return [concat [get_pins -hierarchical *u_loop.u_bank.u_macro/A_WEN] [get_pins -hierarchical *u_loop.wr_q*/D]]
@@ -103,31 +101,19 @@ proc slack_summary {label} {
   return [join $lines \n]
 }
 
-extract_both eco_base
-set summary [list [slack_summary base]]
-puts [lindex $summary end]
-
+# The base is not extracted here: extraction rewrites the routed wires in memory,
+# and the router then reads some of them back as diagonal segments (DRT-1010).
+set summary {}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 remove_fillers
 global_route -start_incremental
 
-# what each cell and net looked like before the change
+# what each cell looked like before the change
 array set cell_before {}
 foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-array set net_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set net_before([$net getName]) [lsort $pins]
 }
 
 # netlist queries
@@ -164,6 +150,18 @@ proc source_net {net} {
     set net [[lindex [inputs_of [$out getInst]] 0] getNet]
   }
   return $net
+}
+
+# the net ahead of buffers and inverters, with the number of inverters passed
+proc source_parity {net} {
+  set inversions 0
+  while {[set out [driver $net]] ne "NULL" && [is_repeater [$out getInst]]} {
+    if {[string match sg13g2_inv_* [[[$out getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[lindex [inputs_of [$out getInst]] 0] getNet]
+  }
+  return [list $net [expr {$inversions % 2}]]
 }
 
 # nets in the combinational fan-in, down to registers and the nets in stop
@@ -274,8 +272,25 @@ foreach macro [$block getInsts] {
     }
   }
 
+  # The compare gate is a NAND of the old result and the inverted loop_force.
+  # Its loop_force input becomes NOT (loop_force OR tie), which adds the tie to
+  # the compare net and leaves the gate and its wires in place.
+  set compare_driver [driver $compare]
+  set force [[$block findInst "${prefix}loop_force\$_DFF_PN0_"] findITerm Q]
+  set force_pin ""
+  if {[string match sg13g2_nand2_* [[[$compare_driver getInst] getMaster] getName]]} {
+    foreach iterm [inputs_of [$compare_driver getInst]] {
+      if {[source_parity [$iterm getNet]] eq [list [$force getNet] 1]} {
+        set force_pin $iterm
+      }
+    }
+  }
+  if {$force_pin eq ""} {
+    error "bank $bank: the compare net is not driven by a NAND with the inverted loop_force"
+  }
+
   # the bank's inputs to the tie rule
-  set signals {}
+  set signals [dict create force [$force getNet]]
   foreach bit [concat $vector_bits $weight_bits] {
     set flop [$block findInst "${prefix}new_word\\\[$bit\\\]\$_DFF_P_"]
     set stored [$block findNet "${prefix}stored_word\\\[$bit\\\]"]
@@ -286,13 +301,25 @@ foreach macro [$block getInsts] {
     dict set signals s$bit $stored
   }
 
-  # Each gate is aimed at the mean of its sources and the old compare gate,
-  # which pulls the tree along the bank's pins toward the loop's write enable.
-  set compare_driver [driver $compare]
-  set points [dict create base [location $compare_driver]]
+  # Each gate is aimed at the mean of its sources and the compare gate. A gate
+  # behind the stored word counts only those of its sources that are too, so
+  # that it sits by the stored word and not by the far new_word registers.
+  set anchor [location $compare_driver]
+  set points {}
+  set loop_gates {}
   foreach entry $tie_gates {
     set inputs [lassign $entry name function]
-    lassign [location $compare_driver] x y
+    set loop_inputs [lsearch -all -inline -regexp $inputs {^s\d+$}]
+    foreach input $inputs {
+      if {[dict exists $loop_gates $input]} {
+        lappend loop_inputs $input
+      }
+    }
+    if {[llength $loop_inputs]} {
+      dict set loop_gates $name 1
+      set inputs $loop_inputs
+    }
+    lassign $anchor x y
     foreach input $inputs {
       if {[dict exists $points $input]} {
         lassign [dict get $points $input] input_x input_y
@@ -304,13 +331,13 @@ foreach macro [$block getInsts] {
     }
     dict set points $name [list [expr {$x / ([llength $inputs] + 1)}] [expr {$y / ([llength $inputs] + 1)}]]
   }
-  dict set banks $bank [dict create channel $channel compare $compare driver $compare_driver signals $signals points $points]
+  dict set banks $bank [dict create channel $channel force_pin $force_pin signals $signals \
+    points $points loop_gates $loop_gates]
   puts "bank $bank: compare net [$compare getName], channel $channel"
 }
 
-# Spares go to gates channel by channel, closest pairs first, within reach;
-# a gate takes its first kind of spare before the second.
-set reach [expr {round($spare_reach * $dbu)}]
+# Spares go to gates channel by channel, the loop's gates first, then closest
+# pairs first; a gate takes its first kind of spare before the second.
 set assigned {}
 dict for {channel channel_spares} $spares {
   set pairs {}
@@ -321,6 +348,8 @@ dict for {channel channel_spares} $spares {
     foreach entry $tie_gates {
       lassign $entry name function
       lassign [dict get $info points $name] x y
+      set on_loop [dict exists [dict get $info loop_gates] $name]
+      set reach [expr {round(($on_loop ? $loop_reach : $side_reach) * $dbu)}]
       set rank 0
       foreach option [dict get $cell_options $function] {
         lassign $option kind master_name
@@ -332,7 +361,7 @@ dict for {channel channel_spares} $spares {
             lassign [$spare getLocation] spare_x spare_y
             set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
             if {$distance <= $reach} {
-              lappend pairs [list $rank $distance $bank $name $spare $option]
+              lappend pairs [list [expr {!$on_loop}] $rank $distance $bank $name $spare $option]
             }
           }
         }
@@ -341,8 +370,8 @@ dict for {channel channel_spares} $spares {
     }
   }
   set taken {}
-  foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
-    lassign $pair rank distance bank name spare option
+  foreach pair [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pairs]]] {
+    lassign $pair side rank distance bank name spare option
     if {[dict exists $assigned $bank,$name] || [dict exists $taken $spare]} {
       continue
     }
@@ -353,14 +382,6 @@ dict for {channel channel_spares} $spares {
 
 dict for {bank info} $banks {
   dict with info {}
-
-  # the old compare result moves to a net of its own
-  set base_net [odb::dbNet_create $block eco_${bank}_base]
-  $driver disconnect
-  $driver connect $base_net
-  dict set signals base $base_net
-  lappend touched_nets $compare $base_net
-
   foreach entry $tie_gates {
     set inputs [lassign $entry name function]
     set nets {}
@@ -393,15 +414,16 @@ dict for {bank info} $banks {
         [$inst findITerm $pin] connect $net
       }
     }
-    if {$name eq "win"} {
-      set out_net $compare
-    } else {
-      set out_net [odb::dbNet_create $block eco_${bank}_$name]
-    }
+    set out_net [odb::dbNet_create $block eco_${bank}_$name]
     [$inst findITerm $output] connect $out_net
     dict set signals $name $out_net
     lappend touched_nets {*}$nets $out_net
   }
+
+  # the compare gate takes the tie rule in place of the inverted loop_force
+  lappend touched_nets [$force_pin getNet]
+  $force_pin disconnect
+  $force_pin connect $out_net
 }
 
 # new cells are legalised, every other cell stays put
@@ -437,21 +459,36 @@ proc changed_cells {} {
   }
   return $changed
 }
+
+proc check_budget {changed} {
+  set file [open $::reports/eco_cells.txt w]
+  puts $file [join [concat [lmap spare $::used_spares {list rewired [$spare getName] [[$spare getMaster] getName]}] $changed] \n]
+  close $file
+  foreach line $changed {
+    if {[[[ord::get_db] findMaster [lindex $line 2]] findMTerm CLK] ne "NULL"} {
+      error "the change touches a register: $line"
+    }
+  }
+  if {[llength $changed] > $::cell_budget} {
+    error "[llength $changed] cells added, resized or moved, over the budget of $::cell_budget"
+  }
+}
+
 set changed [changed_cells]
 lappend summary "spares rewired [llength $used_spares], cells added, resized or moved [llength $changed]"
 puts [lindex $summary end]
+check_budget $changed
 
-# wires of every net whose pins changed; the incremental global route then
-# gives them new guides
-set changed_nets 0
-foreach net [lsort -unique $touched_nets] {
+# only the nets whose pins changed are routed again; the incremental global
+# route gives them new guides
+set touched_nets [lsort -unique $touched_nets]
+foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed_nets
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-lappend summary "nets with changed pins $changed_nets"
+lappend summary "nets with changed pins [llength $touched_nets]"
 
 estimate_parasitics -global_routing
 lappend summary [format "global route: collision loop setup slow %.3f ns" [loop_slack]]
@@ -464,16 +501,6 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
   exit
 }
 
-# Every signal wire is removed and routed again from the guides. With the base's
-# wires kept, the router read those with extended ends at macro and port pins as
-# diagonal segments (DRT-1010), and with those nets also removed it started from
-# over a million shorts.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_drc.rpt -verbose 1
 # diodes with a margin on the ratio, in rounds, since each detailed route can
 # leave a few nets over the limit
@@ -484,17 +511,16 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 set violations [detailed_route_num_drvs]
 lappend summary "router violations $violations" "antenna violations $antennas"
-if {$violations > 0} {
+if {$violations > 0 || $antennas > 0} {
   write_db $build/eco_failed.odb
-  error "routing after the change left $violations violations, see $reports/eco_drc.rpt"
+  error "routing after the change left $violations violations and $antennas antenna violations"
 }
 
 # antenna diodes count against the change too
 set changed [changed_cells]
 lappend summary "cells added, resized or moved after antenna repair [llength $changed]"
-set file [open $reports/eco_cells.txt w]
-puts $file [join [concat [lmap spare $used_spares {list rewired [$spare getName] [[$spare getMaster] getName]}] $changed] \n]
-close $file
+puts [lindex $summary end]
+check_budget $changed
 
 # fill, supplies and the final views
 filler_placement $fill_cells
@@ -524,7 +550,8 @@ foreach line [split [exec cat $reports/eco_stream.log] \n] {
   }
 }
 
-extract_both final
+# sign-off's extraction and capacitance scaling
+extract_corners final
 lappend summary [slack_summary eco]
 set file [open $reports/eco.txt w]
 puts $file [join $summary \n]
@@ -535,3 +562,8 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/eco_hold_fast.txt
 report_checks -to [loop_pins] -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $reports/eco_loop.txt
+
+set slack [loop_slack]
+if {$slack < $loop_slack_limit} {
+  error [format "collision loop setup slack %.3f ns is under %.3f ns, see %s" $slack $loop_slack_limit $reports/eco_loop.txt]
+}

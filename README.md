@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
+It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. CI took 36 minutes on a loaded machine at commit 4d31c17. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
 `make signoff` rebuilds every level from the sources to GDS, runs the project's own checks of what sign-off does not measure (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing), then the whole sign-off run. It took about four and a half hours on 15 cores (about 100 minutes of it in the sign-off run, mostly DRC) and needs about 40 GB of memory at its peak, so nothing else heavy should run beside it.
 
