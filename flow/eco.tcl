@@ -26,8 +26,8 @@ lappend tie_gates {stored_zero nor4 low high d8 unequal}
 # The new vector arrives from a register early in the cycle, so its test is
 # built mostly from two-input spares.
 lappend tie_gates {c0 nor4 n0 n1 n2 n3} {c1 nor4 n4 n5 n6 n7} {c2 nor4 n8 n9 n10 n11} \
-  {y0 nor2 n12 n23} {y1 nor2 n24 n25} {y2 nor2 n26 n27} {y3 nor2 n28 n29} {y4 nor2 n30 n31} \
-  {g0 nand2 c0 c1} {g1 nand2 c2 y0} {g2 nand2 y1 y2} {g3 nand2 y3 y4} \
+  {y0 nor2 n23 n24} {y1 nor2 n25 n26} {y2 nor2 n27 n28} {y3 nor2 n29 n30} {y4 nor2 n12 n31} \
+  {g0 nand2 c0 c1} {g1 nand2 c2 y4} {g2 nand2 y0 y1} {g3 nand2 y2 y3} \
   {h0 or2 g0 g1} {h1 or2 g2 g3} {moves or2 h0 h1}
 lappend tie_gates {keep aoi21 stored_zero moves force}
 
@@ -46,10 +46,12 @@ set cell_options {
   nand4 {{new sg13g2_nand4_1 Y {A B C D}}}
 }
 
-# Gates behind the stored word are on the collision loop and take a spare only
-# within the first reach; the new vector's gates take any spare of the channel.
+# A spare is used only within these distances of where its gate belongs, on
+# the collision loop (behind the stored word) and beside it. The new vector's
+# test is early but long: spares anywhere in the channel strung it across the
+# channel and back, 4.2 ns from its registers.
 set loop_reach 250.0
-set side_reach 2000.0
+set side_reach 500.0
 
 # limits of the change
 set cell_budget 200
@@ -101,8 +103,9 @@ proc slack_summary {label} {
   return [join $lines \n]
 }
 
-# The base is not extracted here: extraction rewrites the routed wires in memory,
-# and the router then reads some of them back as diagonal segments (DRT-1010).
+# The base is not extracted in this session. With an extraction ahead of the
+# change, the router read wires of untouched nets at macro and port pins back
+# as diagonal segments (DRT-1010); without it only the changed nets are routed.
 set summary {}
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -332,13 +335,14 @@ foreach macro [$block getInsts] {
     dict set points $name [list [expr {$x / ([llength $inputs] + 1)}] [expr {$y / ([llength $inputs] + 1)}]]
   }
   dict set banks $bank [dict create channel $channel force_pin $force_pin signals $signals \
-    points $points loop_gates $loop_gates]
+    anchor $anchor points $points loop_gates $loop_gates]
   puts "bank $bank: compare net [$compare getName], channel $channel"
 }
 
-# Spares go to gates channel by channel, the loop's gates first, then closest
-# pairs first; a gate takes its first kind of spare before the second.
+# Spares go to the loop's gates first, channel by channel, closest pairs first;
+# a gate takes its first kind of spare before the second.
 set assigned {}
+set taken {}
 dict for {channel channel_spares} $spares {
   set pairs {}
   dict for {bank info} $banks {
@@ -347,9 +351,10 @@ dict for {channel channel_spares} $spares {
     }
     foreach entry $tie_gates {
       lassign $entry name function
+      if {![dict exists [dict get $info loop_gates] $name]} {
+        continue
+      }
       lassign [dict get $info points $name] x y
-      set on_loop [dict exists [dict get $info loop_gates] $name]
-      set reach [expr {round(($on_loop ? $loop_reach : $side_reach) * $dbu)}]
       set rank 0
       foreach option [dict get $cell_options $function] {
         lassign $option kind master_name
@@ -360,8 +365,8 @@ dict for {channel channel_spares} $spares {
             }
             lassign [$spare getLocation] spare_x spare_y
             set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-            if {$distance <= $reach} {
-              lappend pairs [list [expr {!$on_loop}] $rank $distance $bank $name $spare $option]
+            if {$distance <= round($loop_reach * $dbu)} {
+              lappend pairs [list $rank $distance $bank $name $spare $option]
             }
           }
         }
@@ -369,14 +374,64 @@ dict for {channel channel_spares} $spares {
       }
     }
   }
-  set taken {}
-  foreach pair [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pairs]]] {
-    lassign $pair side rank distance bank name spare option
+  foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
+    lassign $pair rank distance bank name spare option
     if {[dict exists $assigned $bank,$name] || [dict exists $taken $spare]} {
       continue
     }
     dict set assigned $bank,$name [list $spare $option]
     dict set taken $spare 1
+  }
+}
+
+# The new vector's gates follow, leaves first and the banks in turn. Each is
+# aimed at where its inputs lie by then and takes the closest free spare, so
+# that the tree runs from the registers toward the compare gate without
+# crossing the channel back and forth.
+foreach entry $tie_gates {
+  set inputs [lassign $entry name function]
+  dict for {bank info} $banks {
+    if {[dict exists [dict get $info loop_gates] $name]} {
+      continue
+    }
+    set points [dict get $info points]
+    lassign [dict get $info anchor] x y
+    foreach input $inputs {
+      if {[dict exists $points $input]} {
+        lassign [dict get $points $input] input_x input_y
+      } else {
+        lassign [location [driver [dict get $info signals $input]]] input_x input_y
+      }
+      set x [expr {$x + $input_x}]
+      set y [expr {$y + $input_y}]
+    }
+    set x [expr {$x / ([llength $inputs] + 1)}]
+    set y [expr {$y / ([llength $inputs] + 1)}]
+    set best ""
+    foreach option [dict get $cell_options $function] {
+      lassign $option kind master_name
+      if {$kind ne "spare"} {
+        continue
+      }
+      foreach spare [dict get $spares [dict get $info channel]] {
+        if {[[$spare getMaster] getName] ne $master_name || [dict exists $taken $spare]} {
+          continue
+        }
+        lassign [$spare getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= round($side_reach * $dbu) && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $spare $option]
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best distance spare option
+      dict set assigned $bank,$name [list $spare $option]
+      dict set taken $spare 1
+      dict set banks $bank points $name [$spare getLocation]
+    } else {
+      dict set banks $bank points $name [list $x $y]
+    }
   }
 }
 
@@ -414,7 +469,9 @@ dict for {bank info} $banks {
         [$inst findITerm $pin] connect $net
       }
     }
-    set out_net [odb::dbNet_create $block eco_${bank}_$name]
+    # a net named like an instance is misread from the SPEF (STA-1652), so the
+    # parasitics of the whole net are lost
+    set out_net [odb::dbNet_create $block eco_net_${bank}_$name]
     [$inst findITerm $output] connect $out_net
     dict set signals $name $out_net
     lappend touched_nets {*}$nets $out_net
