@@ -29,3 +29,26 @@ The loop failed because the leaf gates of the new term took spares up to 500 um 
 The changed logic of every bank was proved equivalent to the collision section of the patched RTL with Yosys (miter and SAT on the cones of A_WEN, wr_q and stored_word). The same check fails on the base netlist against the patched RTL. The testbench was not run on the ECO netlist.
 
 Open: both the 200-cell budget and the loop's slack were missed in this trial.
+
+Second trial
+------------
+
+Three changes followed from the first trial. The gates on the loop take spares within 250 um and are placed first, and the new-vector test takes spares within 500 um, leaves first, aimed at where their inputs sit. The base is no longer extracted in the session before routing, and only the changed nets are destroyed and routed again: without that extraction the router read no diagonal wire back (no DRT-1010), and the new routes needed 21 diodes instead of 70. The stage stops when the budget is exceeded, on any router or antenna violation, and when the loop's slack is negative.
+
+The new nets had been named like the cells that drive them, and OpenSTA then dropped their parasitics when it read the SPEF (over 1,000 lines of STA-1652). Every extracted ECO figure up to then was therefore optimistic, the first trial's -1.325 ns included. The nets are now named apart, and the trial's layout was extracted again with its nets renamed.
+
+================================ ================================
+figure                           second trial, build/flow_b base
+================================ ================================
+spares rewired                   136
+cells added                      189 (168 gates, 21 antenna diodes)
+cells resized or moved           0
+collision loop setup, slow       -0.549 ns (base +2.33 ns)
+slow setup / hold WNS            -0.574 / +0.060 ns (the base's compensator path)
+fast setup / hold WNS            +2.828 / +0.029 ns
+router and antenna violations    0 and 0
+================================ ================================
+
+The loop's worst path runs in bank 5 from the stored_word[30] mux, which already drives 0.19 pF of the base's wire, through a nor4_1 (1.13 ns), a nand3_1 (0.87 ns) and a nor4_1 (0.80 ns) over about 450 um to the compare gate. Global route read this path about 2.5 ns faster than extraction, so ECO trials are judged after extraction only. All eight banks were proved equivalent to the patched RTL, and the same check fails on the base netlist. The budget stop was seen to fail with the budget set to 100. The slack stop has not yet been seen to fail.
+
+Open: the loop's slack. Stronger new cells on the long hops cost nothing against the budget, since a new cell counts once whatever its size.
