@@ -265,7 +265,7 @@ clk_core enters at the middle of the south edge and is driven from a root at the
 
 Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
 
-The tree builder keeps its buffers out of the channels between macros. A tree buffer whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, because the routed net from a buffer above a cache pair to registers in its channel ran round the end of the macros at four times its length.
+The tree builder keeps its buffers out of the channels between macros. A clock cell (buffer, gate or gate copy) whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
 
 Scan
 ----
@@ -374,7 +374,7 @@ LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80
 
 The size in the specification's limits was first the estimate of about 33,000 cells. It was corrected to 81,000 cells, the first synthesis of the full design at LANES = 4, because the estimate left out the caches' run numbers and read groups and the 32-block lookahead that the block rate needs. The size check allows 1.5 times the planned size. The outline entered the limits at the same time as a goal of at most 7,370,000 um2 of die area, which is the 3,301.0 x 2,196.2 um core at 53 % starting utilization with its margin. Floorplan changes stay inside that outline.
 
-Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load.
+Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load. The SRAMs' test inputs allow little slew (0.476 ns at the typical corner), and a shared tie reached 0.50 ns there, so every macro pin keeps a tie cell of its own.
 
 ECO provision
 -------------

@@ -337,39 +337,72 @@ foreach lower $macros {
   }
 }
 
-# The tool keeps its buffers out of the channels, and the routed net from such a
-# buffer to registers in a channel ran round the end of the macros at four times
-# its length. A tree buffer whose loads all lie in one channel goes to their
-# centre inside it.
-set moved_into_channels 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers || [[$inst findITerm X] getNet] eq "NULL"} {
-    continue
-  }
-  set points [lmap iterm [loads_of [$inst findITerm X]] {location_of $iterm}]
-  lassign [location_of [$inst findITerm X]] own_x own_y
-  foreach channel $channels {
-    lassign [lmap value $channel {expr {$value / double($dbu)}}] x0 y0 x1 y1
-    set inside 1
-    foreach point $points {
-      lassign $point x y
-      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
-        set inside 0
-        break
+# cells of the clock network, found from the clock ports
+set clock_masters [concat $clock_buffers $clock_gate_cell $register_cluster_driver $clock_branch_driver \
+  $clock_pad_buffer $sram_branch_buffer $sram_delay_cells]
+set clock_cells {}
+set frontier [list [$block findNet clk_core] [$block findNet clk_fabric]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ni {A CLK} ||
+          [[$inst getMaster] getName] ni $clock_masters || [dict exists $clock_cells [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          dict set clock_cells [$inst getName] $output
+          lappend next [$output getNet]
+        }
       }
     }
-    if {!$inside || ($own_x >= $x0 && $own_x <= $x1 && $own_y >= $y0 && $own_y <= $y1)} {
+  }
+  set frontier $next
+}
+
+# The tool keeps its buffers out of the channels, and the routed net from such a
+# buffer to registers in a channel ran round the end of the macros at four times
+# its length. A clock cell whose loads all lie in one channel goes to their
+# centre inside it, from the leaves up, so that a gate follows its moved buffer.
+set moved_into_channels 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  set moved 0
+  dict for {name output} $clock_cells {
+    set inst [$block findInst $name]
+    set points [lmap iterm [loads_of $output] {location_of $iterm}]
+    if {![llength $points]} {
       continue
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    incr moved_into_channels
+    lassign [location_of $output] own_x own_y
+    foreach channel $channels {
+      lassign [lmap value $channel {expr {$value / double($dbu)}}] x0 y0 x1 y1
+      set inside 1
+      foreach point $points {
+        lassign $point x y
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+          set inside 0
+          break
+        }
+      }
+      if {!$inside || ($own_x >= $x0 && $own_x <= $x1 && $own_y >= $y0 && $own_y <= $y1)} {
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+      break
+    }
+  }
+  incr moved_into_channels $moved
+  if {!$moved} {
     break
   }
 }
-puts "tree buffers moved into macro channels: $moved_into_channels"
+puts "clock cells moved into macro channels: $moved_into_channels"
 
 # lane gates back on the compensator's gate buffer, beside its tree
 proc gate_buffer_net {gate} {
