@@ -4,51 +4,56 @@ Quiraing-ECU is the motion-field extrapolation concealment unit of an IPTV stand
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of the second whole sign-off run: caches in the south corners, band banks in the two side columns, line buffers north middle.
+The picture shows the routed design of the third whole sign-off run: caches in the south corners, band banks in the two side columns, line buffers north middle.
 
 ## Status
 
 The RTL is frozen at the tag `rtl-freeze`. Later RTL changes need a reason from a report, a review or a failing test.
 
-Figures come from the second whole sign-off run (runs/signoff_second_pass.rst), on the layout that the flow scripts of commit 5f03219 build, unless a row names another run. That commit's scripts are unchanged at the head of the repository.
+The block is not signed off. Figures come from the third whole sign-off run (runs/third_routed_layout.rst), on the layout that the flow scripts of commit 48727e0 build, unless a row names another run. Commit 5f95690 changed two scripts after that run (a tie cell for each macro pin, and gates that follow their tree buffers into a macro channel). Those changes have been run through the tree stage only.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -0.574 ns at sign-off (722 endpoints, TNS -120.8 ns); +0.041 ns on the flow's nominal extraction | runs/signoff_second_pass.rst |
-| clk_fabric setup | 10.0 ns | met at sign-off | runs/signoff_second_pass.rst |
-| hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes, with 1,416 hold buffers | runs/signoff_second_pass.rst |
-| collision loop setup slack, kept for the ECO | >= 1.0 ns | 3.45 ns placed (ideal clocks) | runs/signoff_second_pass.rst |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.07 to 3.80 ns to flops (1,269 pins over), SRAMs 2.04 to 2.71 ns, extracted | runs/signoff_second_pass.rst |
-| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; four port registers up to 0.69 ns from the mean against 0.5 | runs/signoff_second_pass.rst |
-| outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 %, die 3,321.4 x 2,218.9 um (7,369,800 um2) | runs/signoff_second_pass.rst |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | -0.19966 ns at sign-off (90 of 43,240 endpoints, TNS -4.985 ns, 85 of them enables of inferred clock gates); the flow's routed repair read -0.200 ns | runs/third_routed_layout.rst |
+| clk_fabric setup | 10.0 ns | met at sign-off | runs/third_routed_layout.rst |
+| hold at slow and fast corners | WNS >= 0 | met at sign-off in both modes, with 1,446 hold buffers | runs/third_routed_layout.rst |
+| collision loop setup slack, kept for the ECO | >= 1.0 ns | +1.935 ns routed, slow corner, sign-off's extraction | runs/third_routed_layout.rst |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | 1.96 to 5.43 ns to flops (1,049 pins over), SRAMs 2.03 to 2.80 ns, extracted; best routed figure 3.80 ns in the second run | runs/third_routed_layout.rst |
+| port budgets (vec 3.9, ref 4.3, pix 3.5, start/done 3.5, AHB 4.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; three port registers up to 0.675 ns from the mean against 0.5 | runs/third_routed_layout.rst |
+| clock pin slew at the typical corner | <= 150 ps | met at sign-off | runs/third_routed_layout.rst |
+| slew, capacitance and fanout | Liberty's limits | 64 pins over the slew limit at the slow corner (worst 3.78 ns against 2.51), SRAM test inputs at 0.50 ns against 0.476 at the typical corner, one clock gate output at 362 fF against 300 | runs/third_routed_layout.rst |
+| outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 %, die 3,321.4 x 2,218.9 um (7,369,800 um2) | runs/third_routed_layout.rst |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | runs/signoff_second_pass.rst |
-| static IR drop | <= 3 % per rail | VDD 0.14 %, VSS 0.07 % at 101 mW, fed every 100 um from TopMetal2 | runs/signoff_second_pass.rst |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 (frame 41,288 cycles), testbench run workload | runs/signoff_second_pass.rst |
-| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,244 synthesized | runs/rtl_register_names.rst |
-| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off and in CI | runs/signoff_second_pass.rst |
-| mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/signoff_second_pass.rst, runs/mutants.rst |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | runs/third_routed_layout.rst |
+| static IR drop | <= 3 % per rail | VDD 0.11 %, VSS 0.06 %, fed every 100 um from TopMetal2 | runs/third_routed_layout.rst |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 base, 8.85 ECO revision (testbench run workload) | runs/third_routed_layout.rst |
+| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,244 synthesized; size check passes | runs/third_routed_layout.rst |
+| testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off and in CI | runs/third_routed_layout.rst |
+| mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/third_routed_layout.rst, runs/mutants.rst |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions | runs/loop_equivalence.rst |
-| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift on the final netlist, 2,491 or 2,492 and 776 flops long | runs/signoff_second_pass.rst |
-| no control output unknown after reset (own check) | none | none on the RTL and on the final netlist | runs/signoff_second_pass.rst |
-| TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/signoff_second_pass.rst |
-| gate-level testbench | every run on both netlists | pass at sign-off | runs/signoff_second_pass.rst |
-| ECO | <= 200 cells, no flop | not started | |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL as run, on four stale pending rows that were then removed; slack, clocks and electrical open | runs/signoff_second_pass.rst |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift on the final netlist, 2,491 or 2,492 and 776 flops long | runs/third_routed_layout.rst |
+| no control output unknown after reset (own check) | none | none on the RTL and on the final netlist | runs/third_routed_layout.rst |
+| TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/third_routed_layout.rst |
+| gate-level testbench | every run on both netlists | pass at sign-off | runs/third_routed_layout.rst |
+| DRC and LVS | no violation | LVS passes; DRC of this layout was still running when this row was written (the second layout passed) | runs/third_routed_layout.rst |
+| ECO | <= 200 cells, no flop, loop slack >= 0 | second trial, on the second layout: 189 cells, loop -0.549 ns; not yet run on the third layout | runs/eco_trials.rst |
+| sign-off | SIGNOFF PASS | not signed off: slack, clocks and electrical open, as listed in signoff/pending | runs/third_routed_layout.rst |
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification, the review table, the bit-exact reference model and its cases, the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the self-checking testbench, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS (scan, clock tree, global route with repair, detailed route, repair on extracted parasitics, fill and stream) driven by `make signoff`, the IR drop target, routing and antenna rules, DRC (density not checked by the deck), LVS, the comparison of the final netlist with the RTL, and two whole sign-off runs on the routed full-size design in both modes.
+Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS driven by `make signoff`, with every stage timed on sign-off's parasitics (the routed repair's slack equals sign-off's within 1 ps), hold at both corners in both modes, the loop's 1.0 ns margin, the IR drop target, routing and antenna rules, LVS, the comparison of the final netlist with the RTL, the typical-corner clock slew, shared tie cells, and three whole sign-off runs on the routed full-size design.
 
 Open:
 
-- Setup misses by 0.574 ns at sign-off. The flow's routed repair met timing on nominal extraction, while sign-off scales capacitance by 1.12 at the slow corner.
-- Clock insertion reaches 3.80 ns against 3.0 ns, at the compensator's cache store registers in the south corners, which also carry the clock pin slew and port register spread that the clocks check fails.
-- 161 pins stay over Liberty's slew limit at the slow corner after the routed repair.
-- Placement adds about 22,000 tie cells for the reset pins of flops without reset, one tie cell for each pin.
-- The ECO has not been run.
+- Setup misses by 0.200 ns at sign-off on 90 endpoints, 85 of them the enables of clock gates that synthesis inferred in the compensator. Such a gate is clocked about 0.6 ns before the registers that launch into its enable through some 30 levels of logic.
+- The cache logic still spreads between a cache pair's channel and the space above the pair, so some of its nets run round the upper SRAM: 64 slew misses at the slow corner. Keeping the logic off that space overflowed global route in hold repair (runs/closure_placement.rst).
+- Clock insertion reaches 5.43 ns in the third run, behind one inferred gate whose net ran round a cache pair; commit 5f95690 moves such gates into the channel (3.22 ns at the tree stage). The target has now missed in three tree designs (3.80 ns routed, and two reworks at 2.94 and 2.82 ns at the tree stage that broke setup), so it stands in signoff/pending with its best figure.
+- Three port registers are 0.675 ns from the mean clock arrival against 0.5 ns.
+- The SRAMs' test inputs and one clock gate output are over their slew and capacitance limits; commit 5f95690 gives every macro pin its own tie cell again.
+- The ECO has been run twice on the second layout, and is not yet within the loop's slack. It has not been run on the third layout, so neither revision is signed off.
+- The hand-off views, doc/integration.rst for both revisions and release 1.0 are not started.
 
-Every miss stands in signoff/pending with its figure. The first run's record (runs/signoff_first_pass.rst) lists what failed before the flow changes.
+Every miss stands in signoff/pending with its figure. The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst) list what failed before each round of changes.
 
 ## Layout of the repository
 
