@@ -49,12 +49,12 @@ Findings
      - Four banks (879 um) and a rotated cache (785 um) on each side edge left 166 um of the 1,830 um height for two 80 um channels and the west pins. The rotated caches also turned their Metal4 supply pins parallel to the Metal5 straps.
      - serious
      - Caches unrotated as facing pairs in the south corners (785 x 463 um), bank columns above them, about 300 um of the west edge free of macros, channels of 80 um.
-     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflowed at the cache pairs until each pair stood 40 um off the side edge with a 120 um channel, and has had no overflow since (runs, Global route at the cache pairs, and every later routed run).
+     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflowed at the cache pairs until each pair stood 40 um off the side edge with a 120 um channel, and has had no overflow since (runs, Global route at the cache pairs, and every later routed run). The facing pairs' channels open only at their ends, so nets and clock nets from a channel to the space above a pair run round the macro. That made the worst paths, slews and clock latencies of the second run. Keeping the cache logic off that space overflowed global route in hold repair, and the clock cells of channel registers are now moved into the channel (runs, Closure trials; Clock tree latency by stage; Third routed layout).
    * - 8
      - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
      - serious
      - The 1.1 ns is stated, byte masks are tied high, and the delay cells are counted in the cell estimate and the channel area.
-     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in both runs, with 1,416 hold buffers in the second (1,061 after the tree, 74 at global route, 281 after routing), against the 800 planned (runs, Second whole sign-off run).
+     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in all three runs, with 1,446 hold buffers in the third (1,006 after the tree, 144 at global route, 296 after routing), against the 800 planned (runs, Third routed layout).
    * - 9
      - At a stride of 720 bytes, the 64-byte line at row 5, column 7 (bytes 4,048 to 4,111) crossed a 4 KB boundary.
      - minor
