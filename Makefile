@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/quiraing_ecu.toml
 
