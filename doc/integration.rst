@@ -15,7 +15,20 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The insertion delay from each clock port to every flop and SRAM clock pin is at most 3.0 ns at the slow corner. The chip balances clk_core to the block against the decoder core and the memory fabric with that figure. The measured delay will come with the hand-off views.
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The third routed layout does not meet the limit yet. Its measured delays, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
+
+========== ======= ==================================== =====================
+clock      corner  flops, earliest / mean / latest (ns) SRAMs (ns)
+========== ======= ==================================== =====================
+clk_core   slow    1.964 / 2.745 / 5.432                2.028 / 2.180 / 2.804
+clk_core   typical 1.244 / 1.763 / 3.456                1.323 / 1.405 / 1.785
+clk_core   fast    0.844 / 1.207 / 2.311                0.900 / 0.966 / 1.212
+clk_fabric slow    0.691 / 1.195 / 1.287
+clk_fabric typical 0.432 / 0.763 / 0.821
+clk_fabric fast    0.287 / 0.512 / 0.556
+========== ======= ==================================== =====================
+
+The latest clk_core figures come from the store registers of one cache, behind a clock gate whose net runs round the cache's SRAM pair. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.14 ns lower.
 
 Resets
 ------
@@ -88,4 +101,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-make writes these views under build/handoff/ for the base and the ECO revision. They are not built yet.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of the third routed layout were built and read back. The ECO revision's views are not built yet.
