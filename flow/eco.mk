@@ -16,10 +16,13 @@ $(ECO_FLOW_BUILD)/1_synth.v: $(ECO_DIR)/src.done flow/synth.tcl flow/settings.tc
 eco-netlist: $(ECO_NETLIST)
 
 # spare rewiring on the routed base, routing, fill and stream;
-# ECO_STOP=groute stops ahead of detailed routing with the timing at global route
+# ECO_STOP=groute stops ahead of detailed routing with the timing at global route.
+# The tool reads its script line by line as the run goes, and an edit made
+# meanwhile shifts what it reads next, so it runs a copy.
 $(ECO_BUILD)/final.gds: flow/eco.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(BASE_BUILD)/final.odb $(ECO_NETLIST)
 	@mkdir -p $(ECO_LOGS)
-	$(ECO_ENV) openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	cp flow/eco.tcl $(ECO_BUILD)/eco.tcl
+	$(ECO_ENV) openroad -no_init -threads $(ECO_THREADS) -exit $(ECO_BUILD)/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || (rm -f $@; tail -20 $(ECO_LOGS)/eco.log; exit 1)
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.gds

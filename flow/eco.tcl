@@ -14,14 +14,16 @@ set tie_gates {}
 for {set k 0} {$k < 9} {incr k} {
   lappend tie_gates [list d$k xor2 n[lindex $weight_bits $k] s[lindex $weight_bits $k]]
 }
-lappend tie_gates {e0 nor4 d0 d1 d2 d3} {e1 nor4 d4 d5 d6 d7} {unequal nand2 e0 e1}
+lappend tie_gates {e0 nor4 d0 d1 d2 d3} {e1 nor4 d4 d5 d6 d7}
 
-# stored vector, in the two pin groups of the word
-lappend tie_gates {a0 nor4 s0 s1 s2 s3} {a1 nor4 s4 s5 s6 s7} {a2 nor4 s8 s9 s10 s11} \
-  {a3 inv s12} {low nand4 a0 a1 a2 a3}
-lappend tie_gates {b0 nor4 s23 s24 s25 s26} {b1 nor4 s27 s28 s29 s30} {b2 inv s31} \
-  {high nand3 b0 b1 b2}
-lappend tie_gates {stored_zero nor4 low high d8 unequal}
+# The stored word settles late and slowly behind its mux, so its test is four
+# levels of AND and NOR at most. Its muxes lie along the SRAM's data pins in bit
+# order, bits 0 to 12 and 23 to 31 at the two ends, so each end is reduced on
+# the spot and one strong gate drives the long wire from the far end.
+lappend tie_gates {z0 nor4 s0 s1 s2 s3} {z1 nor4 s4 s5 s6 s7} {z2 nor4 s8 s9 s10 s11} {z3 nor2 s12 d8} \
+  {z4 nor4 s23 s24 s25 s26} {z5 nor4 s27 s28 s29 s30} {z6 inv s31} \
+  {zero_low and4 z0 z1 z2 z3} {zero_high and3 z4 z5 z6} \
+  {stored_ok and4 zero_low zero_high e0 e1}
 
 # The new vector arrives from a register early in the cycle, so its test is
 # built mostly from two-input spares.
@@ -29,28 +31,31 @@ lappend tie_gates {c0 nor4 n0 n1 n2 n3} {c1 nor4 n4 n5 n6 n7} {c2 nor4 n8 n9 n10
   {y0 nor2 n23 n24} {y1 nor2 n25 n26} {y2 nor2 n27 n28} {y3 nor2 n29 n30} {y4 nor2 n12 n31} \
   {g0 nand2 c0 c1} {g1 nand2 c2 y4} {g2 nand2 y0 y1} {g3 nand2 y2 y3} \
   {h0 or2 g0 g1} {h1 or2 g2 g3} {moves or2 h0 h1}
-lappend tie_gates {keep aoi21 stored_zero moves force}
+lappend tie_gates {keep aoi21 stored_ok moves force}
+set compare_gates {stored_ok keep}
 
 # Each function with the spares that can take it, then the new cell. A mux2 with
 # its select on the data input A1 is an OR, and an a21oi with both AND inputs
-# joined is a NOR.
+# joined is a NOR. A new cell counts once against the budget whatever its
+# size, so the new cells are the stronger ones.
 set cell_options {
   xor2  {{spare sg13g2_xor2_1 X {A B}} {new sg13g2_xor2_1 X {A B}}}
   nand2 {{spare sg13g2_nand2_1 Y {A B}} {new sg13g2_nand2_1 Y {A B}}}
   nor2  {{spare sg13g2_nor2_1 Y {A B}} {spare sg13g2_a21oi_1 Y {{A1 A2} B1}} {new sg13g2_nor2_1 Y {A B}}}
   or2   {{spare sg13g2_mux2_1 X {A0 {A1 S}}} {new sg13g2_or2_1 X {A B}}}
   inv   {{spare sg13g2_inv_1 Y {A}} {new sg13g2_inv_1 Y {A}}}
-  aoi21 {{spare sg13g2_a21oi_1 Y {A1 A2 B1}} {new sg13g2_a21oi_1 Y {A1 A2 B1}}}
-  nand3 {{new sg13g2_nand3_1 Y {A B C}}}
-  nor4  {{new sg13g2_nor4_1 Y {A B C D}}}
-  nand4 {{new sg13g2_nand4_1 Y {A B C D}}}
+  aoi21 {{spare sg13g2_a21oi_1 Y {A1 A2 B1}} {new sg13g2_a21oi_2 Y {A1 A2 B1}}}
+  nor4  {{new sg13g2_nor4_2 Y {A B C D}}}
+  and3  {{new sg13g2_and3_2 X {A B C}}}
+  and4  {{new sg13g2_and4_2 X {A B C D}}}
 }
 
 # A spare is used only within these distances of where its gate belongs, on
 # the collision loop (behind the stored word) and beside it. The new vector's
 # test is early but long: spares anywhere in the channel strung it across the
-# channel and back, 4.2 ns from its registers.
-set loop_reach 250.0
+# channel and back, 4.2 ns from its registers. A weak spare 250 um from the
+# stored word slowed the loop by more than its own delay.
+set loop_reach 150.0
 set side_reach 500.0
 
 # limits of the change
@@ -305,8 +310,9 @@ foreach macro [$block getInsts] {
   }
 
   # Each gate is aimed at the mean of its sources and the compare gate. A gate
-  # behind the stored word counts only those of its sources that are too, so
-  # that it sits by the stored word and not by the far new_word registers.
+  # behind the stored word counts only those of its sources that are too and
+  # not the compare gate, so that the loop's test sits by the stored word, and
+  # the last two gates sit at the compare gate.
   set anchor [location $compare_driver]
   set points {}
   set loop_gates {}
@@ -318,11 +324,20 @@ foreach macro [$block getInsts] {
         lappend loop_inputs $input
       }
     }
+    if {$name in $compare_gates} {
+      dict set loop_gates $name 1
+      dict set points $name $anchor
+      continue
+    }
+    set anchored 1
     if {[llength $loop_inputs]} {
       dict set loop_gates $name 1
       set inputs $loop_inputs
+      set anchored 0
     }
     lassign $anchor x y
+    set x [expr {$x * $anchored}]
+    set y [expr {$y * $anchored}]
     foreach input $inputs {
       if {[dict exists $points $input]} {
         lassign [dict get $points $input] input_x input_y
@@ -332,7 +347,8 @@ foreach macro [$block getInsts] {
       set x [expr {$x + $input_x}]
       set y [expr {$y + $input_y}]
     }
-    dict set points $name [list [expr {$x / ([llength $inputs] + 1)}] [expr {$y / ([llength $inputs] + 1)}]]
+    set count [expr {[llength $inputs] + $anchored}]
+    dict set points $name [list [expr {$x / $count}] [expr {$y / $count}]]
   }
   dict set banks $bank [dict create channel $channel force_pin $force_pin signals $signals \
     anchor $anchor points $points loop_gates $loop_gates]

@@ -51,7 +51,7 @@ Open:
 - Three port registers are 0.675 ns from the mean clock arrival against 0.5 ns.
 - The SRAMs' test inputs and one clock gate output are over their slew and capacitance limits; commit 5f95690 gives every macro pin its own tie cell again.
 - The ECO has been run twice on the second layout, and is not yet within the loop's slack. It has not been run on the third layout, so neither revision is signed off.
-- The hand-off views, doc/integration.rst for both revisions and release 1.0 are not started.
+- `make handoff` builds and reads back the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC), and doc/integration.rst gives the base's measured clock insertion. The ECO revision's views, its integration figures and release 1.0 are open.
 
 Every miss stands in signoff/pending with its figure. The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst) list what failed before each round of changes.
 
