@@ -22,14 +22,16 @@ The routed repair added 370 port buffers, 88 buffers and 87 resized cells for sl
 The flow against sign-off
 -------------------------
 
-================================ ===================== =====================
-figure                           routed repair stage   sign-off
-================================ ===================== =====================
-setup, func, slow                -0.200 ns (TNS -4.995)  -0.19966 ns (TNS -4.985, 90 endpoints)
-hold, slow and fast              +0.062 / +0.026 ns    met in both modes at every corner
-================================ ===================== =====================
+======================== ======================= ======================================
+figure                   routed repair stage     sign-off
+======================== ======================= ======================================
+setup, func, slow        -0.200 ns (TNS -4.995)  -0.19966 ns (TNS -4.985, 90 endpoints)
+setup, func, fast        +2.793 ns               +2.812 ns
+hold, func, slow         +0.062 ns               +0.0619 ns
+hold, func, fast         +0.026 ns               +0.0264 ns
+======================== ======================= ======================================
 
-The two agree within 1 ps, against 0.615 ns in the second run, so class by class the flow's figures can now be taken as sign-off's.
+At the slow corner the two agree within 1 ps, against 0.615 ns in the second run, and at the fast corner within 19 ps. Hold is met in both modes at every corner at sign-off.
 
 What is left
 ------------
@@ -42,4 +44,4 @@ Clocks. The typical-corner clock slew now passes everywhere, because the tree bu
 
 Loop and hold. The collision loop's setup slack at the slow corner on sign-off's extraction is +1.935 ns (``g_bank[5].new_word[20]`` to ``wr_q[1]``), above the 1.0 ns kept for the ECO. Hold is met at both corners in both modes.
 
-Passed in the run: lock, design, size, structure, bench, placement, antenna, coverage, crossings, grid, equiv, parasitics, corners, power, macros, gatesim, constrained, exceptions, sdc, ir, lvs, routing. The project's scan shift flushed all nine chains with no mismatch.
+The run ended in SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open, each on the pending list. Passed: lock, design, size, structure, bench, placement, antenna, coverage, crossings, grid, equiv, parasitics, corners, power, macros, gatesim, constrained, exceptions, sdc, ir, lvs, routing, rtl, mutants, drc (76 minutes) and goals (die area 7,369,810 um2 against 7,370,000). Power at the workload is 100.2 mW, of which 44.3 mW is the clock network, and the static drop is 0.11 % on VDD and 0.06 % on VSS. The project's own checks passed scan shift (all nine chains flushed with no mismatch), the four-state reset check on the final netlist and TopMetal2 spacing, and failed the clock insertion check as described above.
