@@ -11,18 +11,18 @@ set weight_bits {14 15 16 17 18 19 20 21 22}
 # loop_force register (force). The last gate takes the compare gate's input from
 # the inverted loop_force, so the compare gate keeps driving the compare net.
 set tie_gates {}
-for {set k 0} {$k < 9} {incr k} {
+for {set k 0} {$k < 8} {incr k} {
   lappend tie_gates [list d$k xor2 n[lindex $weight_bits $k] s[lindex $weight_bits $k]]
 }
-lappend tie_gates {e0 nor4 d0 d1 d2 d3} {e1 nor4 d4 d5 d6 d7}
+lappend tie_gates [list q8 xnor2 n[lindex $weight_bits 8] s[lindex $weight_bits 8]] \
+  {e0 nor4 d0 d1 d2 d3} {e1 nor4 d4 d5 d6 d7}
 
 # The stored word settles late and slowly behind its mux, so its test is four
-# levels of AND and NOR at most. Its muxes lie along the SRAM's data pins in bit
-# order, bits 0 to 12 and 23 to 31 at the two ends, so each end is reduced on
-# the spot and one strong gate drives the long wire from the far end.
-lappend tie_gates {z0 nor4 s0 s1 s2 s3} {z1 nor4 s4 s5 s6 s7} {z2 nor4 s8 s9 s10 s11} {z3 nor2 s12 d8} \
-  {z4 nor4 s23 s24 s25 s26} {z5 nor4 s27 s28 s29 s30} {z6 inv s31} \
-  {zero_low and4 z0 z1 z2 z3} {zero_high and3 z4 z5 z6} \
+# levels of AND and NOR at most, and the strong gates near the stored word drive
+# the long wire to the compare gate.
+lappend tie_gates {z0 nor4 s0 s1 s2 s3} {z1 nor4 s4 s5 s6 s7} {z2 nor4 s8 s9 s10 s11} \
+  {z3 nor4 s23 s24 s25 s26} {z4 nor4 s27 s28 s29 s30} {z5 nor2 s12 s31} \
+  {zero_low and3 z0 z1 z2} {zero_high and4 z3 z4 z5 q8} \
   {stored_ok and4 zero_low zero_high e0 e1}
 
 # The new vector arrives from a register early in the cycle, so its test is
@@ -32,7 +32,6 @@ lappend tie_gates {c0 nor4 n0 n1 n2 n3} {c1 nor4 n4 n5 n6 n7} {c2 nor4 n8 n9 n10
   {g0 nand2 c0 c1} {g1 nand2 c2 y4} {g2 nand2 y0 y1} {g3 nand2 y2 y3} \
   {h0 or2 g0 g1} {h1 or2 g2 g3} {moves or2 h0 h1}
 lappend tie_gates {keep aoi21 stored_ok moves force}
-set compare_gates {stored_ok keep}
 
 # Each function with the spares that can take it, then the new cell. A mux2 with
 # its select on the data input A1 is an OR, and an a21oi with both AND inputs
@@ -40,10 +39,10 @@ set compare_gates {stored_ok keep}
 # size, so the new cells are the stronger ones.
 set cell_options {
   xor2  {{spare sg13g2_xor2_1 X {A B}} {new sg13g2_xor2_1 X {A B}}}
+  xnor2 {{new sg13g2_xnor2_1 Y {A B}}}
   nand2 {{spare sg13g2_nand2_1 Y {A B}} {new sg13g2_nand2_1 Y {A B}}}
   nor2  {{spare sg13g2_nor2_1 Y {A B}} {spare sg13g2_a21oi_1 Y {{A1 A2} B1}} {new sg13g2_nor2_1 Y {A B}}}
   or2   {{spare sg13g2_mux2_1 X {A0 {A1 S}}} {new sg13g2_or2_1 X {A B}}}
-  inv   {{spare sg13g2_inv_1 Y {A}} {new sg13g2_inv_1 Y {A}}}
   aoi21 {{spare sg13g2_a21oi_1 Y {A1 A2 B1}} {new sg13g2_a21oi_2 Y {A1 A2 B1}}}
   nor4  {{new sg13g2_nor4_2 Y {A B C D}}}
   and3  {{new sg13g2_and3_2 X {A B C}}}
@@ -311,8 +310,8 @@ foreach macro [$block getInsts] {
 
   # Each gate is aimed at the mean of its sources and the compare gate. A gate
   # behind the stored word counts only those of its sources that are too and
-  # not the compare gate, so that the loop's test sits by the stored word, and
-  # the last two gates sit at the compare gate.
+  # not the compare gate, so that the loop's test sits by the stored word and
+  # one strong gate drives the long wire to the last gate at the compare gate.
   set anchor [location $compare_driver]
   set points {}
   set loop_gates {}
@@ -324,20 +323,20 @@ foreach macro [$block getInsts] {
         lappend loop_inputs $input
       }
     }
-    if {$name in $compare_gates} {
+    if {$entry eq [lindex $tie_gates end]} {
       dict set loop_gates $name 1
       dict set points $name $anchor
       continue
     }
-    set anchored 1
+    set weight 1
     if {[llength $loop_inputs]} {
       dict set loop_gates $name 1
       set inputs $loop_inputs
-      set anchored 0
+      set weight 0
     }
     lassign $anchor x y
-    set x [expr {$x * $anchored}]
-    set y [expr {$y * $anchored}]
+    set x [expr {$x * $weight}]
+    set y [expr {$y * $weight}]
     foreach input $inputs {
       if {[dict exists $points $input]} {
         lassign [dict get $points $input] input_x input_y
@@ -347,7 +346,7 @@ foreach macro [$block getInsts] {
       set x [expr {$x + $input_x}]
       set y [expr {$y + $input_y}]
     }
-    set count [expr {[llength $inputs] + $anchored}]
+    set count [expr {[llength $inputs] + $weight}]
     dict set points $name [list [expr {$x / $count}] [expr {$y / $count}]]
   }
   dict set banks $bank [dict create channel $channel force_pin $force_pin signals $signals \
