@@ -224,11 +224,6 @@ foreach tie [list $tie_low $tie_high] {
   set group {}
   foreach load [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
     lassign $load band x object
-    # the srams' test inputs allow little slew, so each gets a tie of its own
-    if {[string match *dbITerm $object] && [[[$object getInst] getMaster] isBlock]} {
-      lappend groups [list $load]
-      continue
-    }
     if {[llength $group] == $tie_max_fanout || ([llength $group] > 0 &&
         ($band != [lindex $group 0 0] || $x - [lindex $group 0 1] > round($tie_reach * $dbu)))} {
       lappend groups $group
