@@ -52,3 +52,23 @@ router and antenna violations    0 and 0
 The loop's worst path runs in bank 5 from the stored_word[30] mux, which already drives 0.19 pF of the base's wire, through a nor4_1 (1.13 ns), a nand3_1 (0.87 ns) and a nor4_1 (0.80 ns) over about 450 um to the compare gate. Global route read this path about 2.5 ns faster than extraction, so ECO trials are judged after extraction only. All eight banks were proved equivalent to the patched RTL, and the same check fails on the base netlist. The budget stop was seen to fail with the budget set to 100. The slack stop has not yet been seen to fail.
 
 Open: the loop's slack. Stronger new cells on the long hops cost nothing against the budget, since a new cell counts once whatever its size.
+
+Third trial, on the third routed layout
+---------------------------------------
+
+The stored-vector test was rebuilt from strong new cells (nor4_2, and3_2, and4_2), placed at the mean of their stored-word inputs, so that one and4_2 drives the long wire to the compare gate, and weight bit 8 uses an xnor2. Loop spares are taken within 150 um. A new cell counts once against the budget whatever its size. The stage now runs a copy of its script, because OpenROAD reads a script as the run goes and an edit made meanwhile had stopped the second trial at its end. Run with `make eco-layout BASE_BUILD=build/flow_d`, output in build/eco_flow.
+
+================================ ================ =================
+figure                           base, extracted  ECO, extracted
+================================ ================ =================
+collision loop setup, slow       +1.935 ns        +0.405 ns
+slow setup / hold WNS            -0.200 / +0.062  -0.200 / +0.090 ns
+fast setup / hold WNS            +2.793 / +0.026  +2.793 / +0.026 ns
+cells added, resized or moved    -                176 (174 gates, 2 antenna diodes)
+spares rewired                   -                114
+router and antenna violations    -                0 and 0
+================================ ================ =================
+
+The worst loop path runs in bank 5 from loop_near through three buf_1 to the stored_word[31] mux (0.181 pF, 1.035 ns), a spare nor2_1 (0.740 ns), two and4_2 (0.627 and 0.426 ns) and a spare a21oi_1 (0.170 ns) to the compare gate and wr_q[1]: arrival 9.995 ns, required 10.400 ns. The spare nor2 takes bits 12 and 31, whose pins lie about 640 um apart, which is the next place to gain. A variant that regrouped the word read +0.316 ns with 192 cells and was dropped. The added cells are 80 nor4_2, 49 xor2_1, 16 and4_2, 11 nor2_1, 8 and3_2, 8 xnor2_1, one nand2_1, one a21oi_2 and two antenna diodes.
+
+All eight banks of the ECO netlist were proved equivalent to the patched RTL, and the base netlist fails the same check. The no-new-flops check counted 20,707 flops in both final netlists. The testbench on the ECO netlist and the sign-off run on the ECO configuration were not run yet. The slack stop has still not been seen to fail.

@@ -45,3 +45,8 @@ Clocks. The typical-corner clock slew now passes everywhere, because the tree bu
 Loop and hold. The collision loop's setup slack at the slow corner on sign-off's extraction is +1.935 ns (``g_bank[5].new_word[20]`` to ``wr_q[1]``), above the 1.0 ns kept for the ECO. Hold is met at both corners in both modes.
 
 The run ended in SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open, each on the pending list. Passed: lock, design, size, structure, bench, placement, antenna, coverage, crossings, grid, equiv, parasitics, corners, power, macros, gatesim, constrained, exceptions, sdc, ir, lvs, routing, rtl, mutants, drc (76 minutes) and goals (die area 7,369,810 um2 against 7,370,000). Power at the workload is 100.2 mW, of which 44.3 mW is the clock network, and the static drop is 0.11 % on VDD and 0.06 % on VSS. The project's own checks passed scan shift (all nine chains flushed with no mismatch), the four-state reset check on the final netlist and TopMetal2 spacing, and failed the clock insertion check as described above.
+
+Follow-up on the same placement
+-------------------------------
+
+Commit 5f95690 gave every macro pin a tie cell of its own and moved the gates that feed channel buffers into the channel. Its tree stage on this layout's placement read 2.165 to 3.218 ns of insertion and 0.269 ns of worst clock slew, with the same setup as before (-0.715 ns). Its first global route ended after 71 minutes with overflow on the tie nets at the SRAM pin rows (GRT congestion report, for example net tie_sg13g2_tielo_net_1017 beside bank 5, capacity 0, usage 6). Commit d66fd65 returned the macro pins to shared ties and kept the gate move.

@@ -10,7 +10,7 @@ The picture shows the routed design of the third whole sign-off run: caches in t
 
 The RTL is frozen at the tag `rtl-freeze`. Later RTL changes need a reason from a report, a review or a failing test.
 
-The block is not signed off. Figures come from the third whole sign-off run (runs/third_routed_layout.rst), on the layout that the flow scripts of commit 48727e0 build, unless a row names another run. Commit 5f95690 changed two scripts after that run (a tie cell for each macro pin, and gates that follow their tree buffers into a macro channel). Those changes have been run through the tree stage only.
+The block is not signed off. Figures come from the third whole sign-off run (runs/third_routed_layout.rst), on the layout that the flow scripts of commit 48727e0 build, unless a row names another run. Commit 5f95690 changed two scripts after that run. Its tie cell for each macro pin overflowed global route and was taken back in d66fd65. Its other change, gates that follow their tree buffers into a macro channel, has been run through the tree stage only.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ The block is not signed off. Figures come from the third whole sign-off run (run
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/third_routed_layout.rst |
 | gate-level testbench | every run on both netlists | pass at sign-off | runs/third_routed_layout.rst |
 | DRC and LVS | no violation | DRC passes (the kit's deck, 76 minutes; density not checked by the deck), LVS passes | runs/third_routed_layout.rst |
-| ECO | <= 200 cells, no flop, loop slack >= 0 | second trial, on the second layout: 189 cells, loop -0.549 ns; not yet run on the third layout | runs/eco_trials.rst |
+| ECO | <= 200 cells, no flop, loop slack >= 0 | third trial, on the third layout: 176 cells added, none resized or moved, no flop added, loop +0.405 ns after extraction, equivalent to the patched RTL in all eight banks; its sign-off run not made yet | runs/eco_trials.rst |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open as listed in signoff/pending | runs/third_routed_layout.rst |
 
 ## What is closed and what is open
@@ -47,10 +47,10 @@ Open:
 
 - Setup misses by 0.200 ns at sign-off on 90 endpoints, 85 of them the enables of clock gates that synthesis inferred in the compensator. Such a gate is clocked about 0.6 ns before the registers that launch into its enable through some 30 levels of logic.
 - The cache logic still spreads between a cache pair's channel and the space above the pair, so some of its nets run round the upper SRAM: 64 slew misses at the slow corner. Keeping the logic off that space overflowed global route in hold repair (runs/closure_placement.rst).
-- Clock insertion reaches 5.43 ns in the third run, behind one inferred gate whose net ran round a cache pair; commit 5f95690 moves such gates into the channel (3.22 ns at the tree stage). The target has now missed in three tree designs (3.80 ns routed, and two reworks at 2.94 and 2.82 ns at the tree stage that broke setup), so it stands in signoff/pending with its best figure.
+- Clock insertion reaches 5.43 ns in the third run, behind one inferred gate whose net ran round a cache pair; commit 5f95690 moves such gates into the channel (3.22 ns at the tree stage, not routed yet). The target has now missed in three tree designs (3.80 ns routed, and two reworks at 2.94 and 2.82 ns at the tree stage that broke setup), so it stands in signoff/pending with its best figure.
 - Three port registers are 0.675 ns from the mean clock arrival against 0.5 ns.
-- The SRAMs' test inputs and one clock gate output are over their slew and capacitance limits; commit 5f95690 gives every macro pin its own tie cell again.
-- The ECO has been run twice on the second layout, and is not yet within the loop's slack. It has not been run on the third layout, so neither revision is signed off.
+- The SRAMs' test inputs and one clock gate output are over their slew and capacitance limits. A tie cell for each macro pin cured the first in the tree stage but overflowed global route.
+- The ECO's third trial, on the third layout, meets its budget and the loop's slack (176 cells, +0.405 ns). The sign-off run on the ECO configuration, its own checks and its hand-off views have not been made, and the base it starts from is not signed off, so neither revision is signed off.
 - `make handoff` builds and reads back the hand-off views of the base (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC), and doc/integration.rst gives the base's measured clock insertion. The ECO revision's views, its integration figures and release 1.0 are open.
 
 Every miss stands in signoff/pending with its figure. The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst) list what failed before each round of changes.
