@@ -71,4 +71,4 @@ router and antenna violations    -                0 and 0
 
 The worst loop path runs in bank 5 from loop_near through three buf_1 to the stored_word[31] mux (0.181 pF, 1.035 ns), a spare nor2_1 (0.740 ns), two and4_2 (0.627 and 0.426 ns) and a spare a21oi_1 (0.170 ns) to the compare gate and wr_q[1]: arrival 9.995 ns, required 10.400 ns. The spare nor2 takes bits 12 and 31, whose pins lie about 640 um apart, which is the next place to gain. A variant that regrouped the word read +0.316 ns with 192 cells and was dropped. The added cells are 80 nor4_2, 49 xor2_1, 16 and4_2, 11 nor2_1, 8 and3_2, 8 xnor2_1, one nand2_1, one a21oi_2 and two antenna diodes.
 
-All eight banks of the ECO netlist were proved equivalent to the patched RTL, and the base netlist fails the same check. The no-new-flops check counted 20,707 flops in both final netlists. The testbench on the ECO netlist and the sign-off run on the ECO configuration were not run yet. The slack stop has still not been seen to fail.
+All eight banks of the ECO netlist were proved equivalent to the patched RTL, and the base netlist fails the same check. The no-new-flops check counted 20,707 flops in both final netlists. A partial sign-off run on the ECO configuration (`signoff run signoff/quiraing_ecu_eco.toml -D base=build/flow_d -D eco=build/eco_flow --only logic,timing,goals`) passed size, structure, crossings, frozen (pins, outline and clock tree unchanged since the base), equiv, rtl, parasitics, corners, constrained, exceptions and sdc, and measured eco_cells_changed = 174 against 200 (it does not count the two diodes). Slack, clocks and electrical failed on the base's own misses, with the same figures as the base. The goals bench_cycles_per_block and die_area_um2 were not measured in a partial run. The testbench on the ECO netlist, the layout and deck checks and the project's own checks on the ECO database were not run yet. The slack stop has still not been seen to fail.

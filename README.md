@@ -36,7 +36,7 @@ The block is not signed off. Figures come from the third whole sign-off run (run
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/third_routed_layout.rst |
 | gate-level testbench | every run on both netlists | pass at sign-off | runs/third_routed_layout.rst |
 | DRC and LVS | no violation | DRC passes (the kit's deck, 76 minutes; density not checked by the deck), LVS passes | runs/third_routed_layout.rst |
-| ECO | <= 200 cells, no flop, loop slack >= 0 | third trial, on the third layout: 176 cells added, none resized or moved, no flop added, loop +0.405 ns after extraction, equivalent to the patched RTL in all eight banks; its sign-off run not made yet | runs/eco_trials.rst |
+| ECO | <= 200 cells, no flop, loop slack >= 0 | third trial, on the third layout: 176 cells added, none resized or moved, no flop added, loop +0.405 ns after extraction, equivalent to the patched RTL in all eight banks; a partial sign-off run passed frozen, equiv, rtl and the cell goal (174 counted) and failed only on the base's own misses | runs/eco_trials.rst |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open as listed in signoff/pending | runs/third_routed_layout.rst |
 
 ## What is closed and what is open
