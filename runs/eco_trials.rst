@@ -56,7 +56,7 @@ Open: the loop's slack. Stronger new cells on the long hops cost nothing against
 Third trial, on the third routed layout
 ---------------------------------------
 
-The stored-vector test was rebuilt from strong new cells (nor4_2, and3_2, and4_2), placed at the mean of their stored-word inputs, so that one and4_2 drives the long wire to the compare gate, and weight bit 8 uses an xnor2. Loop spares are taken within 150 um. A new cell counts once against the budget whatever its size. The stage now runs a copy of its script, because OpenROAD reads a script as the run goes and an edit made meanwhile had stopped the second trial at its end. Run with `make eco-layout BASE_BUILD=build/flow_d`, output in build/eco_flow.
+The stored-vector test was rebuilt from strong new cells (nor4_2, and3_2, and4_2), placed at the mean of their stored-word inputs, so that one and4_2 drives the long wire to the compare gate, and weight bit 8 uses an xnor2. Loop spares are taken within 150 um. A new cell counts once against the budget whatever its size. The stage now runs a copy of its script, because OpenROAD reads a script as the run goes and an edit made meanwhile had stopped the second trial at its end. Run with `make eco-layout BASE_BUILD=build/flow_d` and the stage script of commit e717761, output in build/eco_flow. The ECO revision's testbench (`make bench-eco`, commit 3186ff9) passed all 12 runs and printed FIGURE cycles_per_block 8.85.
 
 ================================ ================ =================
 figure                           base, extracted  ECO, extracted

@@ -23,10 +23,10 @@ The block is not signed off. Figures come from the third whole sign-off run (run
 | clock pin slew at the typical corner | <= 150 ps | met at sign-off | runs/third_routed_layout.rst |
 | slew, capacitance and fanout | Liberty's limits | 64 pins over the slew limit at the slow corner (worst 3.78 ns against 2.51), SRAM test inputs at 0.50 ns against 0.476 at the typical corner, one clock gate output at 362 fF against 300 | runs/third_routed_layout.rst |
 | outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 %, die 3,321.4 x 2,218.9 um (7,369,800 um2) | runs/third_routed_layout.rst |
-| pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` |
+| pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares) | `make check-floorplan` in CI at commit 6e91b47 |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | runs/third_routed_layout.rst |
 | static IR drop | <= 3 % per rail | VDD 0.11 %, VSS 0.06 % at 100.2 mW, fed every 100 um from TopMetal2 | runs/third_routed_layout.rst |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 base, 8.85 ECO revision (testbench run workload) | runs/third_routed_layout.rst |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 base (third sign-off run's bench), 8.85 ECO revision (`make bench-eco` at commit 3186ff9) | runs/third_routed_layout.rst, runs/eco_trials.rst |
 | cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,230 synthesized, 104,215 placed; size check passes | runs/third_routed_layout.rst |
 | testbench and coverage | 90 % lines and branches | 12 of 12 runs pass; coverage passes at sign-off and in CI | runs/third_routed_layout.rst |
 | mutants | 85 % of 30, 70 % of 20 control | pass at sign-off | runs/third_routed_layout.rst, runs/mutants.rst |
@@ -36,7 +36,7 @@ The block is not signed off. Figures come from the third whole sign-off run (run
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | runs/third_routed_layout.rst |
 | gate-level testbench | every run on both netlists | pass at sign-off | runs/third_routed_layout.rst |
 | DRC and LVS | no violation | DRC passes (the kit's deck, 76 minutes; density not checked by the deck), LVS passes | runs/third_routed_layout.rst |
-| ECO | <= 200 cells, no flop, loop slack >= 0 | third trial, on the third layout: 176 cells added, none resized or moved, no flop added, loop +0.405 ns after extraction, equivalent to the patched RTL in all eight banks; a partial sign-off run passed frozen, equiv, rtl and the cell goal (174 counted) and failed only on the base's own misses | runs/eco_trials.rst |
+| ECO | <= 200 cells, no flop, loop slack >= 0 | third trial, on the third layout: 176 cells added, none resized or moved, no flop added, loop +0.405 ns after extraction, equivalent to the patched RTL in all eight banks; a partial sign-off run passed frozen, equiv, rtl and the cell goal (174 counted) and failed only on the base's own misses; ECO stage of commit e717761 on the layout of 48727e0 | runs/eco_trials.rst |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, slack, clocks and electrical open as listed in signoff/pending | runs/third_routed_layout.rst |
 
 ## What is closed and what is open
