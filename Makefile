@@ -24,7 +24,7 @@ help:
 	@echo "make bench       testbench, every run"
 	@echo "make model-check reference model tests and case check"
 	@echo "make ci-place    flow through global placement"
-	@echo "make signoff     whole flow to GDS and the sign-off run"
+	@echo "make signoff     base and ECO layouts, both sign-off runs, own checks and hand-off views"
 
 # sign-off groups that need only the sources
 signoff-ci:
@@ -53,7 +53,38 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 signoff: finish power-sources
-	$(MAKE) --no-print-directory -k -j 2 own-checks signoff-run
+	$(MAKE) --no-print-directory -k -j 3 own-checks signoff-run signoff-eco
+
+# the functional change on the routed base: its sign-off run beside its own checks,
+# then the hand-off views of both revisions
+ECO_CHECKS_DIR := build/checks_eco
+ECO_CHECKS_ENV = FLOW_BUILD=$(ECO_FLOW_BUILD) CLOCK_TREE_DB=$(ECO_FLOW_BUILD)/final.odb FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_SDC=$(FLOW_SDC) TMPDIR=/tmp TERM=xterm QT_QPA_PLATFORM=offscreen
+
+.PHONY: signoff-eco signoff-run-eco own-checks-eco views
+
+signoff-eco: eco-layout
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-eco own-checks-eco
+	$(MAKE) --no-print-directory views
+
+signoff-run-eco:
+	signoff run signoff/quiraing_ecu_eco.toml -D eco=$(ECO_FLOW_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+
+# the own checks on the ECO's layout, in their own folder beside the base's
+own-checks-eco:
+	@failed=""; \
+	$(ECO_CHECKS_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_tree_report.tcl \
+	  > $(ECO_FLOW_BUILD)/logs/clock_tree_report.log 2>&1 || failed="$$failed clock-tree-report"; \
+	tail -n 20 $(ECO_FLOW_BUILD)/logs/clock_tree_report.log; \
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO_CHECKS_DIR) NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory tm2-spacing GDS=$(ECO_FLOW_BUILD)/final.gds || failed="$$failed tm2-spacing"; \
+	$(MAKE) --no-print-directory eco-flops BASE_NETLIST=$(FLOW_BUILD)/final.v ECO_NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed eco-flops"; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
+
+# hand-off views of the base and of the ECO
+views:
+	$(MAKE) --no-print-directory -k handoff handoff-eco
 
 # the mutant proofs get the machine to themselves before the flow starts
 ci:

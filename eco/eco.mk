@@ -13,9 +13,10 @@ BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # rebuild only then.
 $(ECO_DIR)/src.hash: eco-force eco/rtl.patch eco/design.json $(wildcard rtl/*)
 	@mkdir -p $(dir $@)
-	@cat $(filter-out eco-force,$^) | sha256sum > $@.new
-	@echo "$(filter-out eco-force,$^)" | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$.new; \
+	cat $(filter-out eco-force,$^) | sha256sum > $$new; \
+	echo "$(filter-out eco-force,$^)" | sha256sum >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_DIR)/src.done: $(ECO_DIR)/src.hash
 	rm -rf $(ECO_SRC)

@@ -56,7 +56,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 
 # detailed route, on every thread that a session may use
-set droute_thread_count 8
+set droute_thread_count 14
 set droute_end_iteration 64
 
 # finish

@@ -13,9 +13,10 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 # rewritten only when the hash differs, so its date moves only then
 define content_hash
 	@mkdir -p $(dir $@)
-	@cat $(filter-out flow-force,$^) | sha256sum > $@.new
-	@echo "$(filter-out flow-force,$^)" | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$.new; \
+	cat $(filter-out flow-force,$^) | sha256sum > $$new; \
+	echo "$(filter-out flow-force,$^)" | sha256sum >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis

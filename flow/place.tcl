@@ -235,22 +235,45 @@ foreach tie [list $tie_low $tie_high] {
     lappend groups $group
   }
   set master [$db findMaster $cell]
+  set macro_groups 0
   foreach group $groups {
     set tie [odb::dbInst_create $block $master tie_${cell}_$tie_count]
     set net [odb::dbNet_create $block tie_${cell}_net_$tie_count]
     [$tie findITerm $pin] connect $net
     set xs {}
     set ys {}
+    set macro_loads 0
     foreach load $group {
-      [lindex $load 2] connect $net
+      set object [lindex $load 2]
+      if {[string match *dbITerm $object] && [[[$object getInst] getMaster] isBlock]} {
+        incr macro_loads
+      }
       lappend xs [lindex $load 1]
       lappend ys [expr {[lindex $load 0] * round($tie_band * $dbu)}]
     }
-    $tie setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex $ys 0]
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex $ys 0]
+
+    # A tie cell alone gave the sram test and mask inputs 0.45 ns of slew at the
+    # fast corner against their limit of 0.38 ns, so a group with sram pins is
+    # driven through a buffer.
+    if {$macro_loads > 0} {
+      set buffer [odb::dbInst_create $block $buffer_master tie_buffer_$tie_count]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block tie_buffer_net_$tie_count]
+      [$buffer findITerm X] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr macro_groups
+    }
+    foreach load $group {
+      [lindex $load 2] connect $net
+    }
+    $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     incr tie_count
   }
-  puts "$cell: [llength $loads] loads on [llength $groups] tie cells"
+  puts "$cell: [llength $loads] loads on [llength $groups] tie cells, $macro_groups of them buffered for sram pins"
 }
 
 # spare gates in the bank channels for the functional change, inputs tied low.

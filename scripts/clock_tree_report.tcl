@@ -71,17 +71,30 @@ proc clock_arrival {pin corner} {
   return [list [sta::time_sta_ui [lindex $latest 0]] [lindex $latest 1]]
 }
 
-# sinks, leaving out clock pins held by a tie cell (the sram bist clocks)
+# sinks, leaving out clock pins held by a tie cell, directly or through the
+# buffer that drives sram pins (the sram bist clocks)
 set tie_cells [list [lindex $tie_high 0] [lindex $tie_low 0]]
+proc tied_net {net} {
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {$master in $::tie_cells} {
+    return 1
+  }
+  if {[string match tie_buffer_* [$driver getName]]} {
+    return [tied_net [[$driver findITerm A] getNet]]
+  }
+  return 0
+}
 set sinks {}
 set unreached {}
 set tied 0
 foreach pin [sta::all_registers -clock_pins] {
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"
-      && [[[[$net getFirstOutput] getInst] getMaster] getName] in $tie_cells} {
+  if {[tied_net [$iterm getNet]]} {
     incr tied
     continue
   }
