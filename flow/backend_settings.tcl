@@ -33,6 +33,14 @@ set clock_pad_delay 0.10
 set balance_tolerance 0.05
 set insertion_margin 0.10
 
+# port registers of clk_core, held within 0.15 ns of their mean arrival at the
+# tree stage against the specification's 0.5 ns, because the earliest of them
+# moved 0.3 ns further from the mean between the tree stage and the routed layout
+set core_port_patterns {vec_* ref_* pix_* start done}
+set port_skew_margin 0.15
+set port_delay_cell sg13g2_dlygate4sd1_1
+set port_delay_steps 4
+
 # sram branches
 set sram_branch_buffer sg13g2_buf_16
 set sram_branch_distance 600.0

@@ -648,6 +648,60 @@ dict for {name end_net} $branch_ends {
   set note [expr {$lead < $sram_lead_min || $lead > $sram_lead_max ? ", outside $sram_lead_min to $sram_lead_max ns" : ""}]
   lappend summary [format "%s leads its capture registers by %.3f ns%s" $name $lead $note]
 }
+
+# registers on the port paths of clk_core
+set port_inputs {}
+set port_outputs {}
+foreach port [get_ports $core_port_patterns] {
+  if {[get_property $port direction] eq "input"} {
+    lappend port_inputs $port
+  } else {
+    lappend port_outputs $port
+  }
+}
+set port_pins {}
+foreach path [find_timing_paths -to $port_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path path] pins] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      lappend port_pins $pin
+      break
+    }
+  }
+}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [$path pin]
+}
+set port_registers {}
+foreach pin $port_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && ![is_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
+    lappend port_registers $inst
+  }
+}
+set port_clock_pins [lmap inst [lsort -unique $port_registers] {pin_of [$inst findITerm CLK]}]
+
+# The port budgets count from the mean clock arrival of these registers, so an
+# early one gets delay cells at its clock pin until it is within the margin.
+set port_mean [mean_arrival $port_clock_pins]
+set port_delays 0
+foreach pin $port_clock_pins {
+  for {set step 0} {$step < $port_delay_steps} {incr step} {
+    if {[clock_arrival $pin slow] >= $port_mean - $port_skew_margin} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    insert_buffer -load_pins $pin -buffer_cell $port_delay_cell -location [location_of $iterm] \
+      -buffer_name port_delay -net_name port_delay_net
+    incr port_delays
+    sta::worst_slack_cmd max
+  }
+}
+lappend summary [format "%d port registers, mean %.3f ns, %d delay cells at early ones" \
+  [llength $port_clock_pins] $port_mean $port_delays]
 detailed_placement
 
 # fanout of every net in the clock network

@@ -202,10 +202,27 @@ foreach tie [list $tie_low $tie_high] {
     }
     set net_loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend net_loads [list [expr {$y / round($tie_band * $dbu)}] $x $iterm]
+      set load_inst [$iterm getInst]
+      if {$load_inst eq $inst} {
+        continue
       }
+      if {![[$load_inst getMaster] isBlock]} {
+        lassign [$load_inst getLocation] x y
+        lappend net_loads [list [expr {$y / round($tie_band * $dbu)}] $x $iterm]
+        continue
+      }
+
+      # an sram pin is taken at its own position, in the row outside the macro's
+      # pin edge, since the macro's origin is the same for all its pins
+      set macro [$load_inst getBBox]
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if {[$pin_box yMin] - [$macro yMin] < [$macro yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro yMin] - round(($macro_halo + 4.0) * $dbu)}]
+      } else {
+        set y [expr {[$macro yMax] + round($macro_halo * $dbu)}]
+      }
+      lappend net_loads [list [expr {$y / round($tie_band * $dbu)}] $x $iterm $y]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
@@ -249,7 +266,7 @@ foreach tie [list $tie_low $tie_high] {
         incr macro_loads
       }
       lappend xs [lindex $load 1]
-      lappend ys [expr {[lindex $load 0] * round($tie_band * $dbu)}]
+      lappend ys [expr {[llength $load] > 3 ? [lindex $load 3] : [lindex $load 0] * round($tie_band * $dbu)}]
     }
     set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
     set y [lindex $ys 0]

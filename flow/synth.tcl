@@ -55,7 +55,11 @@ techmap
 opt -fast -keepdc
 synth -top quiraing_ecu -noabc -run check:
 
-# register groups that share an enable get a clock gate in place of a hold mux
+# register groups that share an enable get a clock gate in place of a hold mux.
+# The set index of each cache lookup is left out: it feeds the enables of the
+# gates of all 128 tag entries, and behind a gate of its own it was launched
+# about 0.55 ns after them, which left those enables 0.50 ns short of setup.
+dffunmap -ce-only w:line_set %ci1
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
 # readable register names for equivalence
