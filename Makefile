@@ -56,7 +56,7 @@ signoff: finish power-sources
 	$(MAKE) --no-print-directory -k -j 3 own-checks signoff-run signoff-eco
 
 # the functional change on the routed base: its sign-off run beside its own checks,
-# then the hand-off views of both revisions
+# then the hand-off views of both revisions, which are built whatever the checks found
 ECO_CHECKS_DIR := build/checks_eco
 ECO_CHECKS_ENV = FLOW_BUILD=$(ECO_FLOW_BUILD) CLOCK_TREE_DB=$(ECO_FLOW_BUILD)/final.odb FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_SDC=$(FLOW_SDC) TMPDIR=/tmp TERM=xterm QT_QPA_PLATFORM=offscreen
@@ -64,8 +64,8 @@ ECO_CHECKS_ENV = FLOW_BUILD=$(ECO_FLOW_BUILD) CLOCK_TREE_DB=$(ECO_FLOW_BUILD)/fi
 .PHONY: signoff-eco signoff-run-eco own-checks-eco views
 
 signoff-eco: eco-layout
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-eco own-checks-eco
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-eco own-checks-eco; status=$$?; \
+	$(MAKE) --no-print-directory views && exit $$status
 
 signoff-run-eco:
 	signoff run signoff/quiraing_ecu_eco.toml -D eco=$(ECO_FLOW_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)

@@ -399,4 +399,4 @@ tie_near          the three kinds that occur, one cycle apart        differ at t
 tie_far           the three kinds that occur, two cycles apart       differ at the zero cell
 ================= ================================================== =======================
 
-The ECO revision has its own sign-off configuration with the limits of the base, the routed base database as its frozen start, and a goal of at most 200 standard cells added, resized or moved. An own check (make eco-flops) compares the flop instances of the two final netlists. The ECO layout has not been run yet.
+The ECO revision has its own sign-off configuration with the limits of the base, the routed base database as its frozen start, and a goal of at most 200 standard cells added, resized or moved. An own check (make eco-flops) compares the flop instances of the two final netlists. The ECO stage (make eco-layout) rewires the spares of the routed base, adds the few cells that no spare can serve, reroutes the changed nets, repairs antennas and streams out, and stops when more than 200 cells are changed or the loop's setup slack is negative.

@@ -72,3 +72,21 @@ router and antenna violations    -                0 and 0
 The worst loop path runs in bank 5 from loop_near through three buf_1 to the stored_word[31] mux (0.181 pF, 1.035 ns), a spare nor2_1 (0.740 ns), two and4_2 (0.627 and 0.426 ns) and a spare a21oi_1 (0.170 ns) to the compare gate and wr_q[1]: arrival 9.995 ns, required 10.400 ns. The spare nor2 takes bits 12 and 31, whose pins lie about 640 um apart, which is the next place to gain. A variant that regrouped the word read +0.316 ns with 192 cells and was dropped. The added cells are 80 nor4_2, 49 xor2_1, 16 and4_2, 11 nor2_1, 8 and3_2, 8 xnor2_1, one nand2_1, one a21oi_2 and two antenna diodes.
 
 All eight banks of the ECO netlist were proved equivalent to the patched RTL, and the base netlist fails the same check. The no-new-flops check counted 20,707 flops in both final netlists. A partial sign-off run on the ECO configuration (`signoff run signoff/quiraing_ecu_eco.toml -D base=build/flow_d -D eco=build/eco_flow --only logic,timing,goals`) passed size, structure, crossings, frozen (pins, outline and clock tree unchanged since the base), equiv, rtl, parasitics, corners, constrained, exceptions and sdc, and measured eco_cells_changed = 174 against 200 (it does not count the two diodes). Slack, clocks and electrical failed on the base's own misses, with the same figures as the base. The goals bench_cycles_per_block and die_area_um2 were not measured in a partial run. The testbench on the ECO netlist, the layout and deck checks and the project's own checks on the ECO database were not run yet. The slack stop has still not been seen to fail.
+
+In the whole `make signoff` runs
+--------------------------------
+
+The same ECO stage ran inside the two whole `make signoff` runs from a clean checkout, on layouts with the same spare fields.
+
+============================ ====================== ======================
+figure                       fourth layout (d8d0095) fifth layout (b54f392)
+============================ ====================== ======================
+spares rewired               114                    113
+cells changed, before diodes 174                    175
+cells changed, with diodes   192                    182
+loop at global route         +2.629 ns              +2.467 ns
+loop after extraction        +0.183 ns              +0.169 ns
+base loop, sign-off's SPEF   +1.731 ns              +2.40 ns
+============================ ====================== ======================
+
+The loop loses about 2.3 ns between the ECO's global route and its extraction in both runs, so the global route estimate of the rerouted nets is far from their routed delay; its worst path in the fourth run ran in bank 5 from ``loop_near`` to ``wr_q[0]``. The slack stop has still not been seen to fail.
