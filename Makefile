@@ -52,8 +52,20 @@ own-checks:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
+# The two sign-off runs take about 25 GB each at their peak, so the ECO's run
+# follows the base's: run beside each other, the kernel stopped one of them for
+# lack of memory. The ECO layout is made beside the base's run, after the base's
+# own checks.
 signoff: finish power-sources
-	$(MAKE) --no-print-directory -k -j 3 own-checks signoff-run signoff-eco
+	$(MAKE) --no-print-directory -k -j 2 signoff-run base-checks-and-eco; status=$$?; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+.PHONY: base-checks-and-eco
+
+base-checks-and-eco:
+	$(MAKE) --no-print-directory own-checks; status=$$?; \
+	$(MAKE) --no-print-directory eco-layout && exit $$status
 
 # the functional change on the routed base: its sign-off run beside its own checks,
 # then the hand-off views of both revisions, which are built whatever the checks found
