@@ -15,20 +15,20 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The third routed layout does not meet the limit yet. Its measured delays, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the fifth routed layout, the base of the run at commit b54f392, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
 
 ========== ======= ==================================== =====================
 clock      corner  flops, earliest / mean / latest (ns) SRAMs (ns)
 ========== ======= ==================================== =====================
-clk_core   slow    1.964 / 2.745 / 5.432                2.028 / 2.180 / 2.804
-clk_core   typical 1.244 / 1.763 / 3.456                1.323 / 1.405 / 1.785
-clk_core   fast    0.844 / 1.207 / 2.311                0.900 / 0.966 / 1.212
-clk_fabric slow    0.691 / 1.195 / 1.287
-clk_fabric typical 0.432 / 0.763 / 0.821
-clk_fabric fast    0.287 / 0.512 / 0.556
+clk_core   slow    2.119 / 2.731 / 3.427                1.936 / 2.111 / 2.416
+clk_core   typical 1.345 / 1.754 / 2.189                1.237 / 1.357 / 1.548
+clk_core   fast    0.915 / 1.199 / 1.486                0.842 / 0.930 / 1.063
+clk_fabric slow    0.901 / 1.167 / 1.307
+clk_fabric typical 0.569 / 0.745 / 0.829
+clk_fabric fast    0.381 / 0.499 / 0.553
 ========== ======= ==================================== =====================
 
-The latest clk_core figures come from the store registers of one cache, behind a clock gate whose net runs round the cache's SRAM pair. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.14 ns lower.
+The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.14 ns lower. The ECO keeps the clock tree as it is, and the ECO revision's own check and timing models read the same figures within 1 ps.
 
 Resets
 ------
@@ -54,17 +54,29 @@ AHB-Lite            clk_fabric 4.0 of 10.0
 
 Each budget is the time the chip may take outside the block, for inputs and for outputs alike. It counts from the mean arrival of the clock at the block's flops, which is what the chip's clock balancing aligns. Every port is registered at the boundary. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output.
 
+The timing models give the block's own side of each port from the clock port with an ideal edge. For both revisions the latest clk_core to output is 5.948 ns at the slow corner, 3.735 ns at the typical corner and 2.443 ns at the fast corner (229 output pins), and the largest input setup is 1.163, 0.562 and 0.260 ns (215 input pins).
+
 Pins
 ----
 
-All AXI pins, clk_core and rst_core_n are on the south edge, between the two cache pairs in the south corners, facing the memory fabric. AHB-Lite, start, done, clk_fabric, rst_fabric_n and the scan ports are on the west edge, in its lower part that is free of macros. There are no pins on the north and east edges. Exact positions are in the LEF abstract.
+All AXI pins, clk_core and rst_core_n are on the south edge, between the two cache pairs in the south corners, facing the memory fabric. AHB-Lite, start, done, clk_fabric, rst_fabric_n and the scan ports are on the west edge, in its lower part that is free of macros. There are no pins on the north and east edges. Counted by bit, 498 signal pins stand on the south edge and 118 on the west edge. Exact positions are in the LEF abstract, and both revisions have the same pins.
 
 Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wide at a pitch of 120 um. The SRAMs' VDDARRAY is joined to VDD inside the block. The chip's horizontal TopMetal2 grid must feed the straps where it crosses them, with a VDD line and a VSS line every 100 um each. The block uses no TopMetal2, and its signals stay on Metal1 to Metal5.
 
-The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS, and read 0.16 % on VDD and 0.07 % on VSS at 99.3 mW on the first routed layout. The chip's drop down to the straps adds to it.
+The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
+
+Power and drop at the strip workload, from the sign-off runs at commit b54f392 (typical corner, activity of the workload run on the netlist):
+
+============ ========== ================== ============ =================================
+revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop
+============ ========== ================== ============ =================================
+base         99.9       44.0               20.1         VDD 0.158 % (1.89 mV), VSS 0.066 %
+============ ========== ================== ============ =================================
+
+Leakage is 0.04 mW at the typical corner. The power is the sign-off run's figure for the workload run on the final netlist at the typical corner, without glitches.
 
 Scan
 ----
@@ -87,6 +99,13 @@ shift 1       1
 
 Because scan_mode connects the reset ports straight to the flops, both resets must be held high during shift. The chains are stitched by placement. Chains 0 to 7 hold 2,491 or 2,492 flops each and chain 8 holds 776, so a full load takes 2,492 shift cycles, about 125 us at 20 MHz.
 
+Revisions
+---------
+
+The block is delivered in two revisions, base and ECO, which differ only in the collision loop's win condition on equal weights (Quiraing-ECU interface specification, Revisions). The ECO revision was made on the routed base layout with its outline, pins, power grid, macros and clock tree kept, and its sign-off configuration checks that the ports, pins, pin order, outline and clock tree are unchanged. Both revisions therefore have the same outline, pin positions, supply straps and feed points, and one chip floorplan serves both. They differ in up to 200 standard cells in the projector's bank channels and in their timing models.
+
+The chip selects a revision when it is assembled, by taking that revision's GDS, netlist, Liberty models, SPEF and SDC. The block has no register or pin that selects between them at run time, and the register file reads the same ID in both.
+
 Hand-off views
 --------------
 
@@ -101,4 +120,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of the third routed layout were built and read back. The ECO revision's views are not built yet.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the run at commit b54f392 were built and read back in fresh sessions, with `make handoff` and `make handoff-eco` in that checkout, because its `make signoff` stopped before the views when the ECO's clock insertion check failed.

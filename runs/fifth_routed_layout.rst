@@ -29,3 +29,13 @@ Electrical. 113 pins are over Liberty's slew limit at the slow corner (worst 3.4
 Clocks. The clocks check passes: the port registers lie within 0.5 ns of their mean arrival at every corner, and every register clock pin is within 150 ps of slew at the typical corner. The sign-off run still marked it FAIL, because the pending list of commit b54f392 held a row for it, and the row was removed after the run. The project's insertion check reads 2.119 to 3.427 ns to the flops at the slow corner, the best routed figure so far, with 399 flop clock pins over 3.0 ns, nearly all of them in the cache stores and windows; the SRAMs read 1.936 to 2.416 ns.
 
 Loop and hold. Hold is met at both corners in both modes. The collision loop's setup slack at the slow corner on sign-off's extraction is +2.40 ns (``g_bank[2]`` to ``wr_q[0]``), above the 1.0 ns kept for the ECO. It was read with the sign-off run's slow SPEF, the functional constraints and the slow Liberty views, in a session that gave the same worst setup slack as sign-off (-0.334 ns).
+
+The base run ended in SIGNOFF FAIL with 25 checks passed, slack and electrical open, and clocks failed only on its stale pending row. DRC (the kit's deck, 862 rules) passed in 77 minutes, and LVS, routing, antenna, grid, IR drop (0.158 % on VDD, 0.066 % on VSS), equivalence and the gate-level testbench on both netlists passed. Power at the workload is 99.9 mW, 44.0 mW of it in the clock network. The project's own checks passed scan shift (all nine chains), the four-state reset check and TopMetal2 spacing, and failed the clock insertion check.
+
+The ECO on this layout
+----------------------
+
+The ECO stage of the same run rewired 113 spares and changed 175 cells, 182 after antenna repair. The collision loop read +2.467 ns at the ECO's global route and +0.169 ns after extraction, and +0.17 ns on the extraction of the ECO's sign-off run. The ECO's own checks passed scan shift, the four-state reset check, TopMetal2 spacing and the no-new-flop check (20,707 flops in both netlists), and failed the clock insertion check with the base's figures. The hand-off views of both revisions were built and read back with `make handoff` and `make handoff-eco` in the run's checkout, since its make target stopped before them.
+
+The ECO's sign-off run, made beside the base's, was stopped by the kernel for lack of memory in its timing check, as in the fourth run. It was repeated alone from a checkout of commit 5bb435f, which differs from b54f392 only in the records, the pending list and the make target's order, on the same layouts (``make signoff-run-eco ECO_FLOW_BUILD=... FLOW_BUILD=... SIGNOFF_RECORD=--record``).
+
