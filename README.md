@@ -8,7 +8,7 @@ The picture shows the routed base layout of the release run: caches in the south
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The tagged commit differs from b54f392 only in this README, the run records, the documents and the pending list, so the same make rebuilds these layouts.
+Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-off run, which had not ended at this commit. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The tagged commit differs from b54f392 only in this README, the run records, the documents and the pending list, so the same make rebuilds these layouts.
 
 | target (the specification's) | limit | base | ECO revision |
 |---|---|---|---|
