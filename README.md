@@ -8,7 +8,7 @@ The picture shows the routed base layout of the release run: caches in the south
 
 ## Status
 
-Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-off run, which had not ended at this commit. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The tagged commit differs from b54f392 only in this README, the run records, the documents and the pending list, so the same make rebuilds these layouts.
+Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-off run, which had not ended at this commit. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The tagged commit differs from b54f392 only in this README, the run records, the documents, the pending list and the order in which `make signoff` runs its steps, so the same make rebuilds these layouts.
 
 | target (the specification's) | limit | base | ECO revision |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Closed: the specification with its floorplan and clocking, the interface specifi
 Open, each with its best figure in signoff/pending:
 
 - Setup misses by 0.334 ns on 123 endpoints. All start at the set index of one cache lookup and end at the enables of the clock gates that synthesis inferred for its 128 tag entries: the set index is clocked about 0.5 ns after those gates and its cone (tag compare, victim test, set decode) takes most of the cycle. The best figure is -0.200 ns (third run). Three fixes at the cause have missed (sign-off's parasitics in every stage, gates moved to their registers, the set index taken off its own gate).
-- 113 pins at the slow corner are over Liberty's slew limit, on cache nets that leave a cache pair's channel at one end and run round the upper SRAM to loads above it. Keeping the cache logic off that space overflowed global route (runs/closure_placement.rst).
+- 113 pins at the slow corner are over Liberty's slew limit, on cache nets that leave a cache pair's channel at one end and run round the upper SRAM to loads above it. Three ways of keeping the cache logic on one side of the upper SRAM have failed: fences made the placer diverge, and a blockage over the space above each pair, with or without its inner end left open, overflowed global route in hold repair (runs/closure_placement.rst).
 - Clock insertion reaches 3.427 ns at the slow corner against 3.0 ns, the best of five routed layouts, in the caches' store and window registers behind inferred gates. Three tree designs have missed it.
 
 The fifth run's clocks check passed but was marked FAIL, because the pending list of b54f392 still held its row; the row was removed after the run. The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst) list what failed before each round of changes.
