@@ -22,18 +22,18 @@ Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-
 | slew, capacitance and fanout | Liberty's limits | 113 pins over the slew limit at the slow corner (worst 3.43 ns against 2.51), none at the typical and fast corners | the base's 113 slow-corner slew misses, unchanged |
 | outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | 3,301.0 x 2,196.2 um core (1.50:1), 53.0 %, die 7,369,810 um2 | same outline |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (168 spares; 498 pins south, 118 west) | pins and outline kept (frozen check) |
-| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | not read yet: the ECO's sign-off run, repeated alone, had not reached this check at this commit |
-| static IR drop | <= 3 % per rail | VDD 0.158 %, VSS 0.066 % at 99.9 mW, fed every 100 um from TopMetal2 | not read yet: the ECO's sign-off run, repeated alone, had not reached this check at this commit |
+| signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | met; routing and antenna checks pass |
+| static IR drop | <= 3 % per rail | VDD 0.158 %, VSS 0.066 % at 99.9 mW, fed every 100 um from TopMetal2 | VDD 0.16 %, VSS 0.07 % at 99.9 mW |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
 | cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,208 synthesized, 105,550 placed; size check passes | the base's cells and 182 changed |
 | ECO change | <= 200 cells added, resized or moved, no flop added | | 182 cells (175 before antenna repair, 113 spares rewired), 20,707 flops in both netlists |
-| equivalence | final netlist to RTL; ECO netlist to the changed RTL | pass | not read yet: the ECO's sign-off run, repeated alone, had not reached this check at this commit |
+| equivalence | final netlist to RTL; ECO netlist to the changed RTL | pass | pass, by the sign-off equiv and rtl checks (final netlist to its synthesis, synthesis to the patched RTL) |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions (runs/loop_equivalence.rst) | |
-| testbench, coverage and mutants | every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass | every run passes on the RTL and both netlists |
+| testbench, coverage and mutants | every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass | pass, every run on the patched RTL and both netlists |
 | scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (2,491 or 2,492 and 776 flops) | all 9 shift |
 | no control output unknown after reset (own check) | none | none on the final netlist | none on the final netlist |
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | no TopMetal2 in the block |
-| DRC and LVS | no violation | DRC passes (the kit's deck, 862 rules, 77 minutes; density not checked by the deck), LVS passes | not read yet: the ECO's sign-off run, repeated alone, had not reached this check at this commit |
+| DRC and LVS | no violation | DRC passes (the kit's deck, 862 rules, 77 minutes; density not checked by the deck), LVS passes | LVS passes; DRC was still running in the repeated run at this commit |
 | sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 25 checks pass, slack and electrical open, and clocks failed only on its pending row, which the run found stale | not signed off: slack and electrical open with the base's figures; the repeated run had not ended at this commit |
 
 ## What is closed and what is open
