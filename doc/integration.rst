@@ -68,12 +68,13 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wi
 
 The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
 
-Power and drop at the strip workload, from the sign-off runs at commit b54f392 (typical corner, activity of the workload run on the netlist):
+Power and drop at the strip workload, from the sign-off runs on the layouts of commit b54f392 (typical corner, activity of the workload run on the netlist):
 
 ============ ========== ================== ============ =================================
 revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop
 ============ ========== ================== ============ =================================
 base         99.9       44.0               20.1         VDD 0.158 % (1.89 mV), VSS 0.066 %
+ECO          99.9       44.1               20.1         VDD 0.158 % (1.89 mV), VSS 0.07 %
 ============ ========== ================== ============ =================================
 
 Leakage is 0.04 mW at the typical corner. The power is the sign-off run's figure for the workload run on the final netlist at the typical corner, without glitches.

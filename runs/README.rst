@@ -24,4 +24,4 @@ fourth routed layout  d8d0095   sign-off       -0.502       -69.6        met / m
 fifth routed layout   b54f392   sign-off       -0.334       -13.6        met / met               0          pass    3.61          fifth_routed_layout.rst
 ===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
 
-The ECO trials on the routed bases are recorded in eco_trials.rst: on the second layout 240 and then 189 cells with the loop at -1.325 and -0.549 ns, on the third layout (commit e717761) 176 cells with the loop at +0.405 ns. Global route rows give the figures before repair where the stage failed; the row of 5f95690 gives the tree stage's, since its first global route ended with overflow after 71 minutes, on the tie nets at the SRAM pin rows. The row marked da7d818+ ran that commit's scripts with the 300 um next to each pair's inner end left open, a variant that was not committed. The fourth and fifth rows are whole `make signoff` runs from a clean checkout, each of which also made the ECO on its layout (fourth_routed_layout.rst, fifth_routed_layout.rst). runs/signoff.csv holds the figures of the fifth run, written by the sign-off command (`make signoff SIGNOFF_RECORD=--record`). The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.
+The ECO trials on the routed bases are recorded in eco_trials.rst: on the second layout 240 and then 189 cells with the loop at -1.325 and -0.549 ns, on the third layout (commit e717761) 176 cells with the loop at +0.405 ns. Global route rows give the figures before repair where the stage failed; the row of 5f95690 gives the tree stage's, since its first global route ended with overflow after 71 minutes, on the tie nets at the SRAM pin rows. The row marked da7d818+ ran that commit's scripts with the 300 um next to each pair's inner end left open, a variant that was not committed. The fourth and fifth rows are whole `make signoff` runs from a clean checkout, each of which also made the ECO on its layout (fourth_routed_layout.rst, fifth_routed_layout.rst). runs/signoff.csv holds the figures of the fifth run, written by the sign-off command (`make signoff SIGNOFF_RECORD=--record`), with the ECO configuration's rows from its sign-off run repeated alone at commit 5bb435f. The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.

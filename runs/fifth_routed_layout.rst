@@ -37,5 +37,4 @@ The ECO on this layout
 
 The ECO stage of the same run rewired 113 spares and changed 175 cells, 182 after antenna repair. The collision loop read +2.467 ns at the ECO's global route and +0.169 ns after extraction, and +0.17 ns on the extraction of the ECO's sign-off run. The ECO's own checks passed scan shift, the four-state reset check, TopMetal2 spacing and the no-new-flop check (20,707 flops in both netlists), and failed the clock insertion check with the base's figures. The hand-off views of both revisions were built and read back with `make handoff` and `make handoff-eco` in the run's checkout, since its make target stopped before them.
 
-The ECO's sign-off run, made beside the base's, was stopped by the kernel for lack of memory in its timing check, as in the fourth run. It was repeated alone from a checkout of commit 5bb435f, which differs from b54f392 only in the records, the pending list and the make target's order, on the same layouts (``make signoff-run-eco ECO_FLOW_BUILD=... FLOW_BUILD=... SIGNOFF_RECORD=--record``).
-
+The ECO's sign-off run, made beside the base's, was stopped by the kernel for lack of memory in its timing check, as in the fourth run. It was repeated alone from a checkout of commit 5bb435f, which differs from b54f392 only in the records, the pending list and the make target's order, on the same layouts (``make signoff-run-eco ECO_FLOW_BUILD=... FLOW_BUILD=... SIGNOFF_RECORD=--record``). The repeated run ended in SIGNOFF OPEN with 27 checks passed and slack and electrical open, with the base's figures (setup -0.33365 ns on the same 123 endpoints, 113 slow-corner slew misses). Frozen passed (ports, pins, pin order, outline and clock tree unchanged), the ECO's cell goal read 175 against 200 (sign-off does not count the seven antenna diodes), the block rate 8.85 cycles per block, and DRC passed in 78 minutes. Its clocks check passed with the pending list of 5bb435f.

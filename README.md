@@ -8,7 +8,7 @@ The picture shows the routed base layout of the release run: caches in the south
 
 ## Status
 
-Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-off run, which had not ended at this commit. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The tagged commit differs from b54f392 only in this README, the run records, the documents, the pending list and the order in which `make signoff` runs its steps, so the same make rebuilds these layouts.
+Release 1.0 is tagged `v1.0`. The block is not signed off: neither revision reaches SIGNOFF PASS, and the misses below stand in signoff/pending. The figures come from one `make signoff` from a clean checkout of commit b54f392, which built the base layout, made the ECO on it, and ran the sign-off command and the project's own checks on both (runs/fifth_routed_layout.rst). The ECO's sign-off run of that make was stopped by the kernel for lack of memory, and its figures come from the same run repeated alone on the same layouts from a checkout of commit 5bb435f. The tagged commit differs from b54f392 only in this README, the run records, the documents, the pending list and the order in which `make signoff` runs its steps, so the same make rebuilds these layouts.
 
 | target (the specification's) | limit | base | ECO revision |
 |---|---|---|---|
@@ -25,16 +25,16 @@ Release 1.0 is tagged `v1.0` on the commit that records the ECO's repeated sign-
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | met; routing and antenna checks pass |
 | static IR drop | <= 3 % per rail | VDD 0.158 %, VSS 0.066 % at 99.9 mW, fed every 100 um from TopMetal2 | VDD 0.16 %, VSS 0.07 % at 99.9 mW |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
-| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,208 synthesized, 105,550 placed; size check passes | the base's cells and 182 changed |
-| ECO change | <= 200 cells added, resized or moved, no flop added | | 182 cells (175 before antenna repair, 113 spares rewired), 20,707 flops in both netlists |
+| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 82,208 synthesized, 105,550 placed; size check passes | 83,456 synthesized from the patched RTL, 105,732 placed |
+| ECO change | <= 200 cells added, resized or moved, no flop added | | 175 cells by sign-off's count, 182 with the antenna diodes (113 spares rewired); 20,707 flops in both netlists |
 | equivalence | final netlist to RTL; ECO netlist to the changed RTL | pass | pass, by the sign-off equiv and rtl checks (final netlist to its synthesis, synthesis to the patched RTL) |
 | collision loop equivalence to the first frozen RTL | proved | proved, 1,234 partitions (runs/loop_equivalence.rst) | |
 | testbench, coverage and mutants | every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass | pass, every run on the patched RTL and both netlists |
 | scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (2,491 or 2,492 and 776 flops) | all 9 shift |
 | no control output unknown after reset (own check) | none | none on the final netlist | none on the final netlist |
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | no TopMetal2 in the block |
-| DRC and LVS | no violation | DRC passes (the kit's deck, 862 rules, 77 minutes; density not checked by the deck), LVS passes | LVS passes; DRC was still running in the repeated run at this commit |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 25 checks pass, slack and electrical open, and clocks failed only on its pending row, which the run found stale | not signed off: slack and electrical open with the base's figures; the repeated run had not ended at this commit |
+| DRC and LVS | no violation | DRC passes (the kit's deck, 862 rules, 77 minutes; density not checked by the deck), LVS passes | DRC passes (the kit's deck, 862 rules, 78 minutes), LVS passes |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 25 checks pass, slack and electrical open, and clocks failed only on its pending row, which the run found stale | not signed off: SIGNOFF OPEN, 27 checks pass (frozen and the ECO's cell goal among them), slack and electrical open with the base's figures |
 
 ## What is closed and what is open
 
