@@ -38,3 +38,17 @@ The ECO on this layout
 The ECO stage of the same run rewired 113 spares and changed 175 cells, 182 after antenna repair. The collision loop read +2.467 ns at the ECO's global route and +0.169 ns after extraction, and +0.17 ns on the extraction of the ECO's sign-off run. The ECO's own checks passed scan shift, the four-state reset check, TopMetal2 spacing and the no-new-flop check (20,707 flops in both netlists), and failed the clock insertion check with the base's figures. The hand-off views of both revisions were built and read back with `make handoff` and `make handoff-eco` in the run's checkout, since its make target stopped before them.
 
 The ECO's sign-off run, made beside the base's, was stopped by the kernel for lack of memory in its timing check, as in the fourth run. It was repeated alone from a checkout of commit 5bb435f, which differs from b54f392 only in the records, the pending list and the make target's order, on the same layouts (``make signoff-run-eco ECO_FLOW_BUILD=... FLOW_BUILD=... SIGNOFF_RECORD=--record``). The repeated run ended in SIGNOFF OPEN with 27 checks passed and slack and electrical open, with the base's figures (setup -0.33365 ns on the same 123 endpoints, 113 slow-corner slew misses). Frozen passed (ports, pins, pin order, outline and clock tree unchanged), the ECO's cell goal read 175 against 200 (sign-off does not count the seven antenna diodes), the block rate 8.85 cycles per block, and DRC passed in 78 minutes. Its clocks check passed with the pending list of 5bb435f.
+
+Report lines
+------------
+
+From the sign-off run of the base, the repeated run of the ECO, and the project's clock check::
+
+    fail setup/func/slow_1p08V_125C: -0.33365 ns (at least 0), u_compensator.g_lookup[0].u_lookup.line_set[1]$_DFF_P_/Q to _090000_/GATE; 123 of 43234 endpoints miss, by 13.58 ns in all
+    fail slew/func/slow_1p08V_125C: 113 pins over; worst place26501/A 3.428 ns (at most 2.507), _074382_/B 3.428 ns (at most 2.507)
+    fail pending/*: nothing fails under the pending row quiraing_ecu:clocks: remove the row
+    SIGNOFF FAIL quiraing_ecu (not signed off): 25 passed; failed: clocks; open: slack, electrical
+    SIGNOFF OPEN quiraing_ecu_eco (not signed off): 27 passed; open: slack, electrical
+    pins over the 3.0 ns limit: 399
+
+The routed base layout is runs/routed.png.

@@ -41,3 +41,15 @@ Fixes for the next layout
 -------------------------
 
 Commit b54f392 takes each SRAM pin at its own position when tie groups are formed, so that a group holds up to eight neighbouring pins within 40 um and its tie cell and buffer stand in the row outside the pin edge. It leaves the lookup's set index out of clock gating, so that the register is clocked with the gates it enables and takes a hold multiplexer instead. It adds delay cells at the clock pins of port registers that the tree stage finds more than 0.15 ns before the mean arrival of the clk_core port registers.
+
+Report lines
+------------
+
+From the sign-off run of the base and from the project's clock check::
+
+    fail setup/func/slow_1p08V_125C: -0.50162 ns (at least 0), u_compensator.g_lookup[0].u_lookup.line_set[2]$_DFF_P_/Q to _089978_/GATE; 253 of 43240 endpoints miss, by 69.61 ns in all
+    fail slew/func/slow_1p08V_125C: 2545 pins over; worst _069173_/A 3.887 ns (at most 2.507)
+    fail slew/func/typ_1p20V_25C: 1270 pins over; worst u_compensator.g_cache[0].u_store.u_odd.u_macro/A_BIST_ADDR[2] 1.156 ns (at most 0.476)
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.67115 ns (at most 0.5), u_frame_ctrl.block_counting$_DFFE_PN0P_/CLK at 1.958, mean 2.629; 3 of 767 port registers over
+    SIGNOFF OPEN quiraing_ecu (not signed off): 25 passed; open: slack, clocks, electrical
+    pins over the 3.0 ns limit: 958
