@@ -43,115 +43,195 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_fast.txt
 
-# what each cell and net looked like before the repair
-set block [ord::get_db_block]
-array set cell_before {}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-array set net_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# The repair runs in passes on the routed database. A pass times the nets that
+# it changes without their wires until they are routed again (EST-0027), so its
+# own slack reads high: in the fifth layout the pass ended at +0.220 ns and the
+# extraction after it read -0.334 ns. A second pass starts from that extraction
+# when setup or hold is still missed at either corner.
+set repair_passes 2
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+  # what each cell and net looked like before the repair
+  set block [ord::get_db_block]
+  array unset cell_before
+  array set cell_before {}
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  array unset net_before
+  array set net_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set net_before([$net getName]) [lsort $pins]
   }
-  set net_before([$net getName]) [lsort $pins]
-}
 
-# The nets that the repair creates or moves are timed on placement estimates until
-# they are routed again, so setup is repaired to a margin.
-set routed_setup_margin 0.2
-
-# slew and capacitance, setup, then hold, on extracted parasitics; cells that were
-# placed stay put and only new and resized ones are legalised
-global_route -start_incremental
-
-# fanout repair with the weakest buffer left 1 ns chains on long nets. The margins
-# cover the typical corner, where the srams' pins allow less slew, and the
-# reroute that follows.
-set_dont_use [concat $dont_use_cells sg13g2_buf_1]
-
-# every switching port gets a buffer of its own at its pin, as strong as the
-# driver that the constraints assume outside
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # A net whose routed slew at the slow corner is over the limit less repair_design's
+  # margin gets a strong buffer at its driver, on the extracted parasitics.
+  # repair_design and repair_timing size such nets by a Steiner tree that crosses
+  # the macros, while the route runs round them: in the fifth layout 113 pins of
+  # cache nets from a pair's channel round the upper SRAM read up to 3.43 ns at
+  # sign-off, routed at 0.22 pF behind an o21ai_1, and the repair judged them at
+  # 1.07 ns on placement estimates (RSZ-0075 on their drivers). The buffers keep
+  # their place through the repairs of this stage.
+  set split_slew_ns 2.0
+  set split_buffer sg13g2_buf_8
+  set dbu [$block getDbUnitsPerMicron]
+  proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta_pin $driver]
+    if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $split_slew_ns} {
+      continue
+    }
+    lappend split_nets $net
   }
-}
-check_placement
+  # The nets that the repair creates or moves are timed without their wires until
+  # they are routed again, so setup is repaired to a margin.
+  set routed_setup_margin 0.2
 
-# nets whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  # slew and capacitance, setup, then hold, on extracted parasitics; cells that were
+  # placed stay put and only new and resized ones are legalised
+  global_route -start_incremental
+
+  # the buffers for the slew found above, inside the incremental route
+  set split_buffers {}
+  foreach net $split_nets {
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $split_buffer \
+      -location [list $x $y] -buffer_name slew_split -net_name slew_split_net
+    lappend split_buffers [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
   }
-  set name [$net getName]
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    set before [expr {[info exists cell_before([$inst getName])] ? $cell_before([$inst getName]) : ""}]
-    if {$before ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      set moved 1
+  foreach inst $split_buffers {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  lappend summary "pass $pass: nets over $split_slew_ns ns of routed slew, buffered at the driver: [llength $split_buffers]"
+
+  # fanout repair with the weakest buffer left 1 ns chains on long nets. The margins
+  # cover the typical corner, where the srams' pins allow less slew, and the
+  # reroute that follows.
+  set_dont_use [concat $dont_use_cells sg13g2_buf_1]
+
+  # every switching port gets a buffer of its own at its pin, as strong as the
+  # driver that the constraints assume outside
+  if {$pass == 1} {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+  foreach inst $split_buffers {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || [lindex $cell_before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend changed_cells $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  if {$moved || ![info exists net_before($name)] || $net_before($name) ne [lsort $pins]} {
-    incr touched
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-# detailed routing judges what the repair's buffers leave, so a little
-# global overflow here does not stop the stage
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_routed_congestion.rpt
-lappend summary "cells added or resized [llength $changed_cells], nets with changed pins $touched"
+  check_placement
 
-# Every signal wire is removed and routed again from the guides. Rerouting only
-# the changed nets stopped the router on wires that it read back with diagonal
-# segments at macro and port pins (DRT-1010).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # nets whose pins changed or moved
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      set before [expr {[info exists cell_before([$inst getName])] ? $cell_before([$inst getName]) : ""}]
+      if {$before ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set moved 1
+      }
+    }
+    if {$moved || ![info exists net_before($name)] || $net_before($name) ne [lsort $pins]} {
+      incr touched
+    }
   }
-}
+  # detailed routing judges what the repair's buffers leave, so a little
+  # global overflow here does not stop the stage
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_routed_congestion.rpt
+  lappend summary "pass $pass: cells added or resized [llength $changed_cells], nets with changed pins $touched"
 
-detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
-# diodes with a margin on the ratio, in rounds, since each detailed route can
-# leave a few nets over the limit
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+  # Every signal wire is removed and routed again from the guides. Rerouting only
+  # the changed nets stopped the router on wires that it read back with diagonal
+  # segments at macro and port pins (DRT-1010).
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
   detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
-}
-set antennas [check_antennas -report_file $reports/repair_routed_antennas.txt]
-set violations [detailed_route_num_drvs]
-lappend summary "router violations $violations" "antenna violations $antennas"
+  # diodes with a margin on the ratio, in rounds, since each detailed route can
+  # leave a few nets over the limit
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/repair_routed_drc.rpt -verbose 1
+  }
+  set antennas [check_antennas -report_file $reports/repair_routed_antennas.txt]
+  set violations [detailed_route_num_drvs]
+  lappend summary "pass $pass: router violations $violations, antenna violations $antennas"
 
-# written before extraction, which drops the router's patches
-if {$violations > 0} {
-  write_db $build/10_repair_failed.odb
-  error "routing after the repair left $violations violations, see $reports/repair_routed_drc.rpt"
-}
-write_db $build/10_repair.odb
+  # written before extraction, which drops the router's patches
+  if {$violations > 0} {
+    write_db $build/10_repair_failed.odb
+    error "routing after the repair left $violations violations, see $reports/repair_routed_drc.rpt"
+  }
+  write_db $build/10_repair.odb
 
-extract_corners 10_repair
-lappend summary [slack_summary repaired]
+  extract_corners 10_repair
+  lappend summary [slack_summary "repaired, pass $pass"]
+  set missed 0
+  foreach corner {slow fast} {
+    foreach path {max min} {
+      if {[sta::worst_slack_scene $corner $path] < 0} {
+        set missed 1
+      }
+    }
+  }
+  if {!$missed} {
+    break
+  }
+}
 set file [open $reports/repair_routed.txt w]
 puts $file [join $summary \n]
 close $file

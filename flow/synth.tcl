@@ -59,7 +59,14 @@ synth -top quiraing_ecu -noabc -run check:
 # The set index of each cache lookup is left out: it feeds the enables of the
 # gates of all 128 tag entries, and behind a gate of its own it was launched
 # about 0.55 ns after them, which left those enables 0.50 ns short of setup.
+# The tag entries, valid bits and run numbers of each lookup keep a hold mux
+# too: their enables are the end of the lookup's longest cone (set index, tag
+# compare, victim test, set decode), and a gate's enable is due at the gate's
+# clock, about 0.5 ns before a leaf register's, plus the gate's 0.33 ns setup.
+# In the fifth layout's sign-off every setup miss (123 gates, -0.334 ns) ended
+# there.
 dffunmap -ce-only w:line_set %ci1
+dffunmap -ce-only *comp_lookup*/w:tag?* %ci1 *comp_lookup*/w:last_use?* %ci1
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
 # readable register names for equivalence
