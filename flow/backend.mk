@@ -43,7 +43,7 @@ $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/10_repair.hash
 repair-routed: $(FLOW_BUILD)/10_repair.odb
 
 # fill, final views and GDS
-$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_repair.odb
+$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl flow/wire_bridge.tcl flow/bridge_check.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_repair.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash

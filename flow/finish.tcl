@@ -7,6 +7,39 @@ set_thread_count $thread_count
 
 read_db $build/10_repair.odb
 
+# Every load pin on its net's RC tree: the routed repair's extraction is read back
+# and each pin that it leaves off gets a bridge (flow/wire_bridge.tcl), then the
+# extraction is made again and must leave none.
+source flow/parasitics.tcl
+source flow/wire_bridge.tcl
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_corner_rc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_repair_$corner.spef
+}
+set bridged [bridge_partial_loads]
+set file [open $reports/finish_bridges.txt w]
+puts $file "load pins bridged to their net's RC tree: [llength $bridged]"
+foreach load $bridged {
+  puts $file "  $load"
+}
+close $file
+# the bridged wires are extracted again in a session of their own, since the
+# extraction rewrites the wires it reads and drops the router's patches
+if {[llength $bridged]} {
+  write_db $build/finish_bridged.odb
+  exec openroad -no_init -exit flow/bridge_check.tcl >& $reports/finish_bridge_check.log
+  exec cat $reports/finish_bridge_check.log >> $reports/finish_bridges.txt
+}
+
 # plain fill only, since decap cells break M1.b
 filler_placement $fill_cells
 check_placement

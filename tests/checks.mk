@@ -11,7 +11,7 @@ CHECKS_ICARUS := iverilog -g2012 -DFUNCTIONAL
 CHECKS_TIMEOUT := timeout 900
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: reset-x reset-x-selftest scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest
+.PHONY: reset-x reset-x-selftest scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest wire-bridge-selftest
 
 # Flops get a Q delay of 100 ps for netlist runs. With the kit's zero-delay models,
 # a flop behind a longer clock buffer chain otherwise samples the new Q of a flop
@@ -126,3 +126,10 @@ tm2-spacing-selftest:
 	  echo "TopMetal2 shapes passed the limit of none"; exit 1; fi
 	@grep '^TM2 SPACING FAIL: 2 TopMetal2 shapes' $(TM2_DIR)/count.log
 	@echo "tm2-spacing failed on 3 um and on any TopMetal2, and passed 6 um, as expected"
+
+# the finish stage's reading of the annotation report, on good and bad reports
+wire-bridge-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	openroad -no_init -exit tests/wire_bridge_selftest.tcl > $(CHECKS_DIR)/wire_bridge_selftest.log 2>&1 || { cat $(CHECKS_DIR)/wire_bridge_selftest.log; exit 1; }
+	@grep -q "WIRE BRIDGE SELFTEST PASS" $(CHECKS_DIR)/wire_bridge_selftest.log || { cat $(CHECKS_DIR)/wire_bridge_selftest.log; exit 1; }
+	@grep "^ok\|PASS" $(CHECKS_DIR)/wire_bridge_selftest.log
