@@ -546,6 +546,62 @@ proc check_budget {changed} {
   }
 }
 
+# The change takes 2.0 to 2.2 ns of the loop on every layout so far, and on the
+# layout of commit 6508fff it left the loop at -0.015 ns after extraction. The
+# loop's slowest paths run from loop_near through three sg13g2_buf_1 at about
+# 0.6 ns each, the stored word's sg13g2_mux2_1, which the change loads too
+# (about 1.0 ns), and two or three more weak buffers. Those cells of the base are
+# resized on the paths under loop_resize_slack, slowest first, up to
+# loop_resize_limit cells, timed on the base's extraction with the changed nets
+# still without wires.
+set loop_resize_slack 1.0
+set loop_resize_limit 12
+set loop_resize_masters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_mux2_2}
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/10_repair_$corner.spef
+}
+set loop_resized {}
+foreach path_end [find_timing_paths -to [loop_pins] -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1] {
+  if {[sta::time_sta_ui [$path_end slack]] >= $loop_resize_slack} {
+    continue
+  }
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $loop_resize_masters $master] || ![info exists cell_before([$inst getName])] || $inst in $loop_resized} {
+      continue
+    }
+    if {[llength $loop_resized] >= $loop_resize_limit} {
+      break
+    }
+    $inst swapMaster [$db findMaster [dict get $loop_resize_masters $master]]
+    lappend loop_resized $inst
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+        lappend touched_nets [$other getNet]
+      }
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $loop_resized && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+lappend summary "loop cells resized [llength $loop_resized]: [lmap inst $loop_resized {$inst getName}]"
+puts [lindex $summary end]
+
 set changed [changed_cells]
 lappend summary "spares rewired [llength $used_spares], cells added, resized or moved [llength $changed]"
 puts [lindex $summary end]
