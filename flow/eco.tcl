@@ -566,6 +566,10 @@ foreach path_end [find_timing_paths -to [loop_pins] -path_delay max -corner slow
     continue
   }
   foreach pin [[$path_end path] pins] {
+    # the clock tree is frozen: only data pins of the path count
+    if {[sta::is_clock $pin]} {
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
       continue
