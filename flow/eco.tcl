@@ -550,17 +550,20 @@ proc check_budget {changed} {
 # layout of commit 6508fff it left the loop at -0.015 ns after extraction. The
 # loop's slowest paths run from loop_near through three sg13g2_buf_1 at about
 # 0.6 ns each, the stored word's sg13g2_mux2_1, which the change loads too
-# (about 1.0 ns), and two or three more weak buffers. Those cells of the base are
-# resized on the paths under loop_resize_slack, slowest first, up to
-# loop_resize_limit cells, timed on the base's extraction with the changed nets
-# still without wires.
+# (about 1.0 ns), and two or three more weak buffers. Those cells of the base on
+# the loop paths under loop_resize_slack are resized, the mux first, then the
+# buffers of drive 1 and 2 in path order, slowest path first, timed on the base's
+# extraction with the changed nets still without wires. Eight such cells and
+# their rerouted nets took 18 antenna diodes and 201 cells in all, over the
+# budget, so at most loop_resize_limit cells are resized.
 set loop_resize_slack 1.0
-set loop_resize_limit 12
-set loop_resize_masters {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_mux2_2}
+set loop_resize_limit 5
+set loop_resize_masters {sg13g2_mux2_1 {0 sg13g2_mux2_2} sg13g2_buf_1 {1 sg13g2_buf_4} sg13g2_buf_2 {2 sg13g2_buf_4}}
 foreach corner {slow fast} {
   read_spef -corner $corner $base/10_repair_$corner.spef
 }
-set loop_resized {}
+set candidates {}
+set order 0
 foreach path_end [find_timing_paths -to [loop_pins] -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1] {
   if {[sta::time_sta_ui [$path_end slack]] >= $loop_resize_slack} {
     continue
@@ -576,18 +579,24 @@ foreach path_end [find_timing_paths -to [loop_pins] -path_delay max -corner slow
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![dict exists $loop_resize_masters $master] || ![info exists cell_before([$inst getName])] || $inst in $loop_resized} {
+    if {![dict exists $loop_resize_masters $master] || ![info exists cell_before([$inst getName])]} {
       continue
     }
-    if {[llength $loop_resized] >= $loop_resize_limit} {
-      break
+    if {![dict exists $candidates $inst]} {
+      lassign [dict get $loop_resize_masters $master] priority target
+      dict set candidates $inst [list $priority [incr order] $target]
     }
-    $inst swapMaster [$db findMaster [dict get $loop_resize_masters $master]]
-    lappend loop_resized $inst
-    foreach other [$inst getITerms] {
-      if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
-        lappend touched_nets [$other getNet]
-      }
+  }
+}
+set ranked [lsort -stable -index 0 -integer [lsort -index 1 -integer [lmap {inst info} $candidates {list [lindex $info 0] [lindex $info 1] $inst [lindex $info 2]}]]]
+set loop_resized {}
+foreach entry [lrange $ranked 0 [expr {$loop_resize_limit - 1}]] {
+  lassign $entry - - inst target
+  $inst swapMaster [$db findMaster $target]
+  lappend loop_resized $inst
+  foreach other [$inst getITerms] {
+    if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+      lappend touched_nets [$other getNet]
     }
   }
 }
