@@ -588,7 +588,7 @@ foreach path_end [find_timing_paths -to [loop_pins] -path_delay max -corner slow
     }
   }
 }
-set ranked [lsort -stable -index 0 -integer [lsort -index 1 -integer [lmap {inst info} $candidates {list [lindex $info 0] [lindex $info 1] $inst [lindex $info 2]}]]]
+set ranked [lsort -index 0 -integer [lsort -index 1 -integer [lmap {inst info} $candidates {list [lindex $info 0] [lindex $info 1] $inst [lindex $info 2]}]]]
 set loop_resized {}
 foreach entry [lrange $ranked 0 [expr {$loop_resize_limit - 1}]] {
   lassign $entry - - inst target
