@@ -263,6 +263,8 @@ Clock tree
 
 clk_core enters at the middle of the south edge and is driven from a root at the centre of the core. The clock gates (clock_gate, sg13g2_slgcp_1) are placed near the root, one for each unit and each lane group, and the tree fans out below them. The SRAM clock pins hang on an earlier branch and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
 
+Synthesis gives a clock gate to each group of registers that share an enable. Each cache lookup's set index, tag entries, valid bits and run numbers keep a hold mux instead: the enables of the tag entries and run numbers end the lookup's longest cone (set index, tag compare, victim test, set decode), a gate's enable is due at the gate's clock, which is about 0.5 ns earlier than a leaf register's, and the gate adds 0.33 ns of setup. In the fifth sign-off run every setup miss ended at those gates. The 4,096 registers cost about 9,200 more cells than with gates.
+
 Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
 
 The tree builder keeps its buffers out of the channels between macros. A clock cell (buffer, gate or gate copy) whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
@@ -300,7 +302,7 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree).
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 
@@ -369,6 +371,8 @@ total            30,200     80,956                    20,344
 ================ ========== ========================= =======
 
 The first synthesis (flow/synth.tcl with clock gates inferred for shared enables, LANES = 4, before scan replacement) gives 80,956 cells, of which 4,774 are buffers that the scan stage removes again. Without the inferred clock gates every held register costs a feedback mux, and the same RTL gave 121,786 cells. The compensator alone is 4.7 times its estimate. Its flops are the tags and run numbers of both caches (4,352), the window buffers (2,560), the lookahead queue (1,376), the fill buffers (1,104) and the lanes (1,128). The estimate did not count the run numbers, the read groups or a lookahead of 32 blocks, which the cache replay showed to be needed for 9 cycles per block.
+
+The lookups' tag entries, valid bits and run numbers later lost their inferred gates for timing (Clock tree), and the same synthesis of the frozen RTL now gives 91,389 cells (runs, Sixth routed layout), within the size check's 121,500.
 
 LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80,106 cells in the same synthesis, 850 fewer) but misses the block rate (9.47 cycles per block in the workload run), because 24 samples then fill the 8 read cycles exactly. LANES = 5 gains nothing over 4 (8.82 against 8.84). LANES is therefore 4, the value nearest 33,000 cells that meets the rate.
 

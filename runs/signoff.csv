@@ -1,19 +1,19 @@
 name,figure,value
 quiraing_ecu,bench_cycles_per_block,8.84
 quiraing_ecu,bench_frame_cycles,41288
-quiraing_ecu,cell_area_um2,2.33941e+06
-quiraing_ecu,core_area_um2,7.2495e+06
-quiraing_ecu,die_area_um2,7.36981e+06
-quiraing_ecu,excepted_endpoints,5082
+quiraing_ecu,cell_area_um2,2.40344e+06
+quiraing_ecu,core_area_um2,7.34824e+06
+quiraing_ecu,die_area_um2,7.46936e+06
+quiraing_ecu,excepted_endpoints,5090
 quiraing_ecu,exceptions,20
-quiraing_ecu,hold_slack_ns,0.041801
+quiraing_ecu,hold_slack_ns,0.047013
 quiraing_ecu,max_delays_ns,68.7
 quiraing_ecu,period_ns,8.7
-quiraing_ecu,power_mw,99.8684
-quiraing_ecu,setup_slack_ns,-0.333649
-quiraing_ecu,synth_cells,82208
-quiraing_ecu,timed_endpoints,90946
-quiraing_ecu,wire_length_um,7.51444e+06
+quiraing_ecu,power_mw,142.487
+quiraing_ecu,setup_slack_ns,0.182106
+quiraing_ecu,synth_cells,91375
+quiraing_ecu,timed_endpoints,89868
+quiraing_ecu,wire_length_um,7.54221e+06
 quiraing_ecu_eco,bench_cycles_per_block,8.85
 quiraing_ecu_eco,bench_frame_cycles,41342
 quiraing_ecu_eco,cell_area_um2,2.34248e+06
