@@ -376,7 +376,7 @@ The lookups' tag entries, valid bits and run numbers later lost their inferred g
 
 LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80,106 cells in the same synthesis, 850 fewer) but misses the block rate (9.47 cycles per block in the workload run), because 24 samples then fill the 8 read cycles exactly. LANES = 5 gains nothing over 4 (8.82 against 8.84). LANES is therefore 4, the value nearest 33,000 cells that meets the rate.
 
-The size in the specification's limits was first the estimate of about 33,000 cells. It was corrected to 81,000 cells, the first synthesis of the full design at LANES = 4, because the estimate left out the caches' run numbers and read groups and the 32-block lookahead that the block rate needs. The size check allows 1.5 times the planned size. The outline entered the limits at the same time as a goal of at most 7,370,000 um2 of die area, which is the 3,301.0 x 2,196.2 um core at 53 % starting utilization with its margin. Floorplan changes stay inside that outline.
+The size in the specification's limits was first the estimate of about 33,000 cells. It was corrected to 81,000 cells, the first synthesis of the full design at LANES = 4, because the estimate left out the caches' run numbers and read groups and the 32-block lookahead that the block rate needs. The size check allows 1.5 times the planned size. The outline entered the limits at the same time as a goal of at most 7,370,000 um2 of die area, which is the 3,301.0 x 2,196.2 um core at 53 % starting utilization with its margin. Floorplan changes stay inside that outline, and the floorplan stage holds the core at it when the cell area at 53 % would need more, as it did once the lookup registers kept hold muxes (53.7 %).
 
 Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load. The SRAMs' test inputs allow little slew (0.476 ns at the typical corner), and a shared tie reached 0.50 ns there. A tie cell for each macro pin, the first cure, overflowed global route at the bank and line buffer pins, so those pins still share ties and their slew is open.
 

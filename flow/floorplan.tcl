@@ -70,6 +70,18 @@ if {$core_height < $stack_height} {
 }
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
+# held at the outline: in the sixth layout the cell area of the lookup registers'
+# hold muxes grew the core to 3,323.0 x 2,211.3 um and the die past its goal
+lassign $core_outline outline_width outline_height
+if {$core_width > $outline_width || $core_height > $outline_height} {
+  puts [format "core %.2f x %.2f um is over the outline, held at %.1f x %.1f um" $core_width $core_height $outline_width $outline_height]
+  set core_width [snap $outline_width $site_width]
+  set core_height [snap $outline_height $row_height]
+}
+if {$core_height < $stack_height} {
+  error "the outline's core height [format %.2f $core_height] um is below the macro stack of [format %.2f $stack_height] um"
+}
+
 set core_x0 $die_margin
 set core_y0 [expr {ceil($die_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

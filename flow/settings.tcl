@@ -46,6 +46,9 @@ set sync_first_stage {*.stage1$_DFF*}
 # floorplan
 set core_utilization 0.53
 set aspect_ratio 1.5
+# the specification's outline (Sizes): the core is never larger than this, so the
+# die stays within the die area goal whatever the synthesized cell area
+set core_outline {3301.0 2196.2}
 set die_margin 10.0
 set macro_channel 80.0
 set cache_edge_gap 40.0

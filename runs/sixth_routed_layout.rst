@@ -67,3 +67,8 @@ The ECO on this layout
 ----------------------
 
 The ECO stage of commit c759ee0, run with ``make eco-layout`` in the same checkout beside the base's sign-off, resized five cells of the base on the loop (the stored word's mux ``_133697_`` to sg13g2_mux2_2 and four sg13g2_buf_1 to sg13g2_buf_4), rewired 113 spares and changed 186 cells with the antenna diodes, within the budget of 200. The loop read +0.650 ns after extraction, setup +0.182 ns and hold +0.047 ns at the fast corner. Two tries before it stopped: one resized a register cluster driver on the loop path's clock side (stopped by hand before routing, since the clock tree is frozen), and one resized eight cells and reached 201 cells with 18 antenna diodes.
+
+The outline held
+----------------
+
+The floorplan stage now holds the core at the specification's outline when the cell area at 53 % would need more. A trial through placement from the same sources (trial checkout with the change): core 3,300.5 x 2,196.2 um, die 3,320.96 x 2,218.86 um (7,368,685 um2), 53.7 % utilization, setup -0.109 ns (TNS -3.88) and the loop +3.301 ns at placement, against -0.100 ns and +2.998 ns with the grown core; the floorplan check passes (14 macros, 9 chains, no failure). It has not been routed or signed off.
