@@ -16,17 +16,17 @@ quiraing_ecu,timed_endpoints,89868
 quiraing_ecu,wire_length_um,7.54221e+06
 quiraing_ecu_eco,bench_cycles_per_block,8.85
 quiraing_ecu_eco,bench_frame_cycles,41342
-quiraing_ecu_eco,cell_area_um2,2.34248e+06
-quiraing_ecu_eco,core_area_um2,7.2495e+06
-quiraing_ecu_eco,die_area_um2,7.36981e+06
-quiraing_ecu_eco,eco_cells_changed,175
-quiraing_ecu_eco,excepted_endpoints,5082
+quiraing_ecu_eco,cell_area_um2,2.40655e+06
+quiraing_ecu_eco,core_area_um2,7.34824e+06
+quiraing_ecu_eco,die_area_um2,7.46936e+06
+quiraing_ecu_eco,eco_cells_changed,184
+quiraing_ecu_eco,excepted_endpoints,5090
 quiraing_ecu_eco,exceptions,20
-quiraing_ecu_eco,hold_slack_ns,0.041801
+quiraing_ecu_eco,hold_slack_ns,0.047013
 quiraing_ecu_eco,max_delays_ns,68.7
 quiraing_ecu_eco,period_ns,8.7
-quiraing_ecu_eco,power_mw,99.9323
-quiraing_ecu_eco,setup_slack_ns,-0.333649
-quiraing_ecu_eco,synth_cells,83456
-quiraing_ecu_eco,timed_endpoints,90946
-quiraing_ecu_eco,wire_length_um,7.58145e+06
+quiraing_ecu_eco,power_mw,142.555
+quiraing_ecu_eco,setup_slack_ns,0.182106
+quiraing_ecu_eco,synth_cells,92623
+quiraing_ecu_eco,timed_endpoints,89868
+quiraing_ecu_eco,wire_length_um,7.60813e+06

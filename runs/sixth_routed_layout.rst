@@ -72,3 +72,15 @@ The outline held
 ----------------
 
 The floorplan stage now holds the core at the specification's outline when the cell area at 53 % would need more. A trial through placement from the same sources (trial checkout with the change): core 3,300.5 x 2,196.2 um, die 3,320.96 x 2,218.86 um (7,368,685 um2), 53.7 % utilization, setup -0.109 ns (TNS -3.88) and the loop +3.301 ns at placement, against -0.100 ns and +2.998 ns with the grown core; the floorplan check passes (14 macros, 9 chains, no failure). It has not been routed or signed off.
+
+The ECO's sign-off run
+----------------------
+
+The make run's own step then ran the sign-off command on the ECO layout (signoff/quiraing_ecu_eco.toml, with the pending list of commit 0721ffc in the checkout) beside the ECO's own checks. It read SIGNOFF FAIL with 26 checks passed::
+
+    fail pending/*: nothing fails under the pending row quiraing_ecu_eco:electrical: remove the row
+    fail pending/*: nothing fails under the pending row quiraing_ecu_eco:slack: remove the row
+    fail die_area_um2: 7.4694e+06 (at most 7.37e+06)
+    SIGNOFF FAIL quiraing_ecu_eco (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, rebuilt, levels, faults, record
+
+Slack and electrical failed only on their pending rows, which the fifth layout's misses had left and which the pending list of commit 175461c no longer holds: setup +0.18211 ns and hold +0.047 ns, and no slew, capacitance or fanout pin over. The goals failed on the base's die area; the ECO's cell goal read 184 against 200 (sign-off does not count the antenna diodes) and the block rate 8.85 cycles per block. Frozen passed (ports, pins, outline and clock tree as in the base), as did DRC, LVS, equivalence, rtl, mutants, IR drop (0.10 %) and power (142.6 mW). The ECO's own checks passed scan shift, the four-state reset check, TopMetal2 spacing and the no-new-flop check, and failed clock insertion with the base's figures (3.333 ns, 1,218 pins over).

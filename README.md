@@ -10,31 +10,31 @@ The picture shows the routed base of the sixth layout (runs/sixth_routed_layout.
 
 The block is not signed off. Release 1.0 (tag `v1.0`, the fifth routed layout of commit b54f392) stands as recorded in runs/fifth_routed_layout.rst: SIGNOFF FAIL for the base (setup -0.334 ns, 113 slow-corner slew pins) and SIGNOFF OPEN for the ECO revision.
 
-The sixth routed layout, after it, passes every check of the sign-off command but one: the die grew 1.3 % over the outline goal. Its figures below come from `make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit 6508fff, which built synthesis through the routed repair, and from the same checkout fast-forwarded to commit 2d70088, where make ran the finish stage again (one tie pin bridged onto its net's RC tree) and the sign-off run and own checks on it. The ECO revision on this layout was made at commit c759ee0 in the same checkout; its sign-off run had not finished at the commit of this README. runs/sixth_routed_layout.rst records all of it. No single run from an empty build folder has made this layout yet.
+The sixth routed layout, after it, passes every check of the sign-off command but one: the die grew 1.3 % over the outline goal. Its figures below come from `make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit 6508fff, which built synthesis through the routed repair, and from the same checkout fast-forwarded to commit 2d70088, where make ran the finish stage again (one tie pin bridged onto its net's RC tree) and the sign-off run and own checks on it. The ECO revision on this layout was made at commit c759ee0 in the same checkout, and the make run's last step ran its sign-off. runs/sixth_routed_layout.rst records all of it. No single run from an empty build folder has made this layout yet.
 
 | target (the specification's) | limit | base, sixth layout | ECO revision, sixth layout |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.182 ns (sign-off, worst of all modes and corners) | met in the ECO stage's extraction, +0.182 ns |
-| clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | not yet signed off |
-| hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.047 ns | met in the ECO stage's extraction, +0.047 ns (fast corner) |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.182 ns (sign-off, worst of all modes and corners) | met, +0.182 ns (the slack check failed only on a stale pending row) |
+| clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | met |
+| hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.047 ns | met, worst +0.047 ns |
 | collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +1.985 ns (flow's extraction at the routed repair) | +0.650 ns after the change |
 | clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.137 to 3.333 ns to flops (1,218 pins over), SRAMs 2.098 to 2.548 ns | the same tree |
-| port registers from the mean clock arrival | <= 0.5 ns | met | not yet signed off |
-| clock pin slew at the typical corner | <= 150 ps | met | not yet signed off |
-| slew, capacitance and fanout | Liberty's limits | met at every corner | not yet signed off |
+| port registers from the mean clock arrival | <= 0.5 ns | met | met |
+| clock pin slew at the typical corner | <= 150 ps | met | met |
+| slew, capacitance and fanout | Liberty's limits | met at every corner | met (the electrical check failed only on a stale pending row) |
 | outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | missed: core 3,323.0 x 2,211.3 um (1.50:1) at 53.0 %, die 7,469,357 um2 | the base's outline (frozen) |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (498 pins south, 118 west) | pins and outline kept |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | routing and antennas repaired in the stage |
-| static IR drop | <= 3 % per rail | 0.10 % at 142.5 mW | not yet signed off |
-| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | not yet signed off |
-| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized, 114,479 placed; size check passes | |
-| ECO change | <= 200 cells added, resized or moved, no flop added | | 186 cells with the antenna diodes (113 spares rewired, 5 loop cells resized) |
-| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (2,491 or 2,492 and 776 flops) | not yet run |
-| no control output unknown after reset (own check) | none | none on the final netlist | not yet run |
-| TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | not yet run |
-| DRC and LVS | no violation | DRC passes (the kit's deck; density not checked by the deck), LVS passes | not yet signed off |
-| equivalence, testbench, coverage, mutants | proved; every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass (lines 100 %, branches 99.7 %, mutants 86.7 % and 85.0 %) | not yet signed off |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass, goals failed on the die area only | not yet signed off |
+| static IR drop | <= 3 % per rail | 0.10 % at 142.5 mW | 0.10 % at 142.6 mW |
+| sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
+| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized, 114,479 placed; size check passes | 92,623 synthesized from the patched RTL |
+| ECO change | <= 200 cells added, resized or moved, no flop added | | 184 cells by sign-off's count, 186 with the antenna diodes (113 spares rewired, 5 loop cells resized); no flop added |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (2,491 or 2,492 and 776 flops) | all 9 shift |
+| no control output unknown after reset (own check) | none | none on the final netlist | none on the final netlist |
+| TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | no TopMetal2 in the block |
+| DRC and LVS | no violation | DRC passes (the kit's deck; density not checked by the deck), LVS passes | DRC and LVS pass; frozen check passes |
+| equivalence, testbench, coverage, mutants | proved; every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass (lines 100 %, branches 99.7 %, mutants 86.7 % and 85.0 %) | pass on the patched RTL and both netlists |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass, goals failed on the die area only | not signed off: SIGNOFF FAIL, 26 checks pass, goals failed on the die area, slack and electrical only on stale pending rows |
 
 Power at the workload is 142.5 mW, against 99.9 mW in the fifth layout: the 4,096 lookup registers that keep a hold mux instead of a clock gate are clocked every cycle (clock network 69.0 mW, registers 44.9 mW).
 
@@ -47,7 +47,7 @@ Open:
 - The die area goal: 7,469,357 um2 against 7,370,000 on the sixth layout, because the floorplan sized the core from the cell area and the hold muxes of the lookup registers grew it. The floorplan now holds the core at the specification's outline (3,300.5 x 2,196.2 um core, die 7,368,685 um2, 53.7 % utilization in a trial through placement, setup -0.109 ns and loop +3.301 ns there, floorplan check passing), which has not been routed or signed off (pending row quiraing_ecu:goals).
 - Clock insertion: 3.333 ns at the slow corner against 3.0 ns on the sixth layout, the best maximum of six routed layouts, with 1,218 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
 - The power cost of the setup fix: 142.5 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
-- The ECO revision's sign-off on the sixth layout, which was running at this commit, and a whole `make signoff` from an empty build folder at one commit.
+- A whole `make signoff` from an empty build folder at one commit, and the ECO revision's sign-off with the pending list of that commit.
 - The integration notes and hand-off views still describe release 1.0.
 
 The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst) list what failed before each round of changes.
@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`). CI took 45 minutes on a loaded machine at commit b54f392. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
+It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`). CI took 39 minutes at commit 7564e3a (fresh clone, empty HOME), beside a sign-off run. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
 `make signoff` rebuilds the base from the sources to GDS, runs the sign-off command on it (signoff/quiraing_ecu.toml) while the project's own checks of what sign-off does not measure run beside it (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing) and the ECO is made on the routed base, then runs the sign-off command on the ECO (signoff/quiraing_ecu_eco.toml) beside the same own checks on its layout and the check that it added no flop, and last builds the hand-off views of both revisions (`make views`). Each sign-off run takes about 100 minutes, mostly DRC, and up to about 25 GB of memory, so the two run in turn and nothing else heavy should run beside them. In the runs of commits d8d0095 and b54f392, which ran them side by side, the kernel stopped the ECO's sign-off run for lack of memory. At commit b54f392 the base flow took 93 minutes and the ECO 27 minutes on 15 cores. The make target exits with an error while any check fails.
 
