@@ -84,3 +84,13 @@ The make run's own step then ran the sign-off command on the ECO layout (signoff
     SIGNOFF FAIL quiraing_ecu_eco (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: lock, rebuilt, levels, faults, record
 
 Slack and electrical failed only on their pending rows, which the fifth layout's misses had left and which the pending list of commit 175461c no longer holds: setup +0.18211 ns and hold +0.047 ns, and no slew, capacitance or fanout pin over. The goals failed on the base's die area; the ECO's cell goal read 184 against 200 (sign-off does not count the antenna diodes) and the block rate 8.85 cycles per block. Frozen passed (ports, pins, outline and clock tree as in the base), as did DRC, LVS, equivalence, rtl, mutants, IR drop (0.10 %) and power (142.6 mW). The ECO's own checks passed scan shift, the four-state reset check, TopMetal2 spacing and the no-new-flop check, and failed clock insertion with the base's figures (3.333 ns, 1,218 pins over).
+
+Hand-off views
+--------------
+
+The make run's last step built the hand-off views of both revisions (abstract, Liberty models at three corners, SDC, SPEF, netlist, GDS), and the project's hand-off check failed on both for one arc::
+
+    model setup arcs from fast to slow: 5 grow, 209 shrink, 1 out of order
+    hand-off check failed
+
+The arc is the setup of the start input: -0.24683 ns fast, -0.23285 ns typical, -0.23312 ns slow (read with the check's own reading of the models and one more print line). The typical and slow values differ by 0.27 ps, so the arc does not move in one direction over the corners as the check requires. The check is left as it is, and this is an open item of the views.

@@ -48,7 +48,7 @@ Open:
 - Clock insertion: 3.333 ns at the slow corner against 3.0 ns on the sixth layout, the best maximum of six routed layouts, with 1,218 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
 - The power cost of the setup fix: 142.5 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 - A whole `make signoff` from an empty build folder at one commit, and the ECO revision's sign-off with the pending list of that commit.
-- The integration notes and hand-off views still describe release 1.0.
+- The integration notes and hand-off views still describe release 1.0. The views of the sixth layout were built for both revisions, but the project's hand-off check failed on one arc: the setup of the start input is not in corner order (-0.24683, -0.23285 and -0.23312 ns at fast, typical and slow; runs/sixth_routed_layout.rst).
 
 The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst) list what failed before each round of changes.
 
