@@ -55,9 +55,9 @@ $(HANDOFF_DIR)/liberty.done: $(HANDOFF_DIR)/layout.done $(HANDOFF_DIR)/func_mode
 	done
 	touch $@
 
-# every view read back in fresh sessions
-$(HANDOFF_DIR)/check.done: flow/handoff_check.tcl flow/handoff_sdc_check.tcl $(HANDOFF_DIR)/liberty.done $(HANDOFF_DIR)/sdc.done \
-  $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
+# every view read back in fresh sessions, the models against the layout
+$(HANDOFF_DIR)/check.done: flow/handoff_check.tcl flow/handoff_sdc_check.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_BUILD)/final.odb \
+  $(HANDOFF_DIR)/liberty.done $(HANDOFF_DIR)/sdc.done $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) flow/handoff_check.tcl > $(HANDOFF_LOGS)/check.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/check.log; exit 1; }
 	for mode in $(HANDOFF_MODES); do \
