@@ -34,11 +34,11 @@ Change
 
 The check keeps the corner order for clock-to-output arcs, which add delays only. Each setup arc is instead timed again on the layout at its own corner, the way the model forms it, and must agree within 2 ps. rst_core_n, bounded by set_max_delay, reads up to 1.2 ps off; its cause was not found.
 
-======================================== ========================= ==================================
-input                                    old check                 new check
-======================================== ========================= ==================================
-sixth layout's views                     fails (start out of order) passes: 215 of 215 arcs at each corner, largest difference 0.94, 1.01, 1.21 ps
-same views with the slow model as fast   fails (output order)      fails (output order, and 215 setup arcs off by up to 915 ps)
-======================================== ========================= ==================================
+====================================== ========================== ==============================================================================
+input                                  old check                  new check
+====================================== ========================== ==============================================================================
+sixth layout's views                   fails (start out of order) passes: 215 of 215 arcs at each corner, largest difference 0.94, 1.01, 1.21 ps
+same views with the slow model as fast fails (output order)       fails (output order, and 215 setup arcs off by up to 915 ps)
+====================================== ========================== ==============================================================================
 
 The check now loads the routed database with all three corners (4.6 minutes and 2.8 GB on the sixth layout). Hold arcs and clk_fabric setup arcs are not compared; some clk_fabric setup arcs are out of corner order too (hwdata[12] by 13.6 ps).
