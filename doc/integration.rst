@@ -121,4 +121,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the run at commit b54f392 were built and read back in fresh sessions, with `make handoff` and `make handoff-eco` in that checkout, because its `make signoff` stopped before the views when the ECO's clock insertion check failed.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the run at commit b54f392 were built and read back in fresh sessions, with `make handoff` and `make handoff-eco` in that checkout, because its `make signoff` stopped before the views when the ECO's clock insertion check failed.
