@@ -39,6 +39,7 @@ proc slack_summary {label} {
 
 extract_corners 9_droute
 set summary [list [slack_summary routed]]
+lappend summary "routed: slew pins over [sta::max_slew_violation_count], capacitance pins over [sta::max_capacitance_violation_count]"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_setup.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/routed_hold_fast.txt
@@ -47,8 +48,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # it changes without their wires until they are routed again (EST-0027), so its
 # own slack reads high: in the fifth layout the pass ended at +0.220 ns and the
 # extraction after it read -0.334 ns. A second pass starts from that extraction
-# when setup or hold is still missed at either corner.
-set repair_passes 2
+# when setup or hold is still missed at either corner. Every pass routes all
+# signal nets again, so a pass that meets timing can leave new slew pins: in the
+# seventh layout the second pass left four sram address pins at up to 0.648 ns
+# against 0.595 ns, so slew and capacitance also call for another pass.
+set repair_passes 3
 for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   # what each cell and net looked like before the repair
   set block [ord::get_db_block]
@@ -220,7 +224,10 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
 
   extract_corners 10_repair
   lappend summary [slack_summary "repaired, pass $pass"]
-  set missed 0
+  set slew_pins [sta::max_slew_violation_count]
+  set capacitance_pins [sta::max_capacitance_violation_count]
+  lappend summary "repaired, pass $pass: slew pins over $slew_pins, capacitance pins over $capacitance_pins"
+  set missed [expr {$slew_pins > 0 || $capacitance_pins > 0}]
   foreach corner {slow fast} {
     foreach path {max min} {
       if {[sta::worst_slack_scene $corner $path] < 0} {
