@@ -404,6 +404,79 @@ for {set pass 0} {$pass < 10} {incr pass} {
 }
 puts "clock cells moved into macro channels: $moved_into_channels"
 
+# The tool shares a tree's registers among its leaf buffers without regard to the
+# macros, so a leaf outside a channel can drive registers inside it, round the
+# end of the macros. In the seventh layout three hole filler registers in the line
+# buffers' channel read 176 ps of clock slew at the typical corner, against 150 ps,
+# from a leaf 190 um south of them, while a sibling leaf stood in the channel. Such
+# a register moves to a sibling leaf in its channel that has room, farthest first.
+proc channel_of {iterm} {
+  lassign [location_of $iterm] x y
+  set index 0
+  foreach channel $::channels {
+    lassign [lmap value $channel {expr {$value / double($::dbu)}}] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+set leaf_groups {}
+dict for {name output} $clock_cells {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set loads [loads_of $output]
+  set registers_only [llength $loads]
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    if {[dict exists $clock_cells [$load getName]] || [[$load getMaster] isBlock]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    dict lappend leaf_groups [[[$inst findITerm A] getNet] getName] $output
+  }
+}
+set moved_to_channel_leaves 0
+set left_outside 0
+dict for {parent outputs} $leaf_groups {
+  set strays {}
+  foreach output $outputs {
+    set own [channel_of $output]
+    lassign [location_of $output] own_x own_y
+    foreach iterm [loads_of $output] {
+      set channel [channel_of $iterm]
+      if {$channel >= 0 && $channel != $own} {
+        lassign [location_of $iterm] x y
+        lappend strays [list [expr {abs($x - $own_x) + abs($y - $own_y)}] $iterm $output $channel]
+      }
+    }
+  }
+  foreach stray [lsort -real -decreasing -index 0 $strays] {
+    lassign $stray reach iterm output channel
+    set target ""
+    foreach other $outputs {
+      if {$other ne $output && [channel_of $other] == $channel && [llength [loads_of $other]] < $clock_max_fanout} {
+        set target $other
+        break
+      }
+    }
+    if {$target eq "" || [llength [loads_of $output]] <= 1} {
+      incr left_outside
+      continue
+    }
+    set net [$target getNet]
+    $iterm disconnect
+    $iterm connect $net
+    incr moved_to_channel_leaves
+  }
+}
+puts "channel registers moved to a leaf in their channel: $moved_to_channel_leaves, left on a leaf outside: $left_outside"
+
 # lane gates back on the compensator's gate buffer, beside its tree
 proc gate_buffer_net {gate} {
   set buffer [[lindex [loads_of [$gate findITerm GCLK]] 0] getInst]
