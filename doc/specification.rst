@@ -269,6 +269,8 @@ Insertion delay must be at most 3.0 ns from the clock port to every flop and SRA
 
 The tree builder keeps its buffers out of the channels between macros. A clock cell (buffer, gate or gate copy) whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
 
+The tree builder also shares a tree's registers among its leaf buffers without regard to the macros. A register in a channel whose leaf stands outside it therefore moves to a sibling leaf (a leaf on the same parent net) inside the channel, if that leaf drives fewer than 8 registers, the farthest register first. On the seventh layout three hole filler registers in the line buffers' channel read 176 ps of clock slew at the typical corner, against 150 ps, from a leaf 190 um south of the channel.
+
 Scan
 ----
 
@@ -302,7 +304,7 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The routed repair runs in up to three passes, each from the extraction of the one before and each routing every signal net again, until setup and hold are met and no pin is over its slew or capacitance limit at the slow or fast corner. A pass that met timing on the seventh layout still left four SRAM address pins over the slew limit in its new route. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 

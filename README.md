@@ -4,53 +4,53 @@ Quiraing-ECU is the motion-field extrapolation concealment unit of an IPTV stand
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed base of the sixth layout (runs/sixth_routed_layout.rst): caches in the south corners, band banks in the two side columns, line buffers north middle, and the logic between them.
+The picture shows the routed base of the seventh layout (runs/seventh_routed_layout.rst): caches in the south corners, band banks in the two side columns, line buffers north middle, and the logic between them.
 
 ## Status
 
 The block is not signed off. Release 1.0 (tag `v1.0`, the fifth routed layout of commit b54f392) stands as recorded in runs/fifth_routed_layout.rst: SIGNOFF FAIL for the base (setup -0.334 ns, 113 slow-corner slew pins) and SIGNOFF OPEN for the ECO revision.
 
-The sixth routed layout, after it, passes every check of the sign-off command but one: the die grew 1.3 % over the outline goal. Its figures below come from `make signoff SIGNOFF_RECORD=--record` in a clean checkout of commit 6508fff, which built synthesis through the routed repair, and from the same checkout fast-forwarded to commit 2d70088, where make ran the finish stage again (one tie pin bridged onto its net's RC tree) and the sign-off run and own checks on it. The ECO revision on this layout was made at commit c759ee0 in the same checkout, and the make run's last step ran its sign-off. runs/sixth_routed_layout.rst records all of it. No single run from an empty build folder has made this layout yet.
+The seventh routed layout is the latest. It was made by one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, started on a clean checkout of commit 33432f6 and fast-forwarded during placement to commit 9ccde83, which changes only the hand-off check and the records, so every stage ran with the scripts of 9ccde83. The figures below come from that run. Its base fails two checks of the sign-off command by small margins: four SRAM address pins over the slow corner's slew limit, and three register clock pins over 150 ps of slew at the typical corner. Both causes have changes in the flow (commits 973a4c7 and 0c444ef) that no sign-off run has yet covered.
 
-| target (the specification's) | limit | base, sixth layout | ECO revision, sixth layout |
+| target (the specification's) | limit | base, seventh layout | ECO revision, seventh layout |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.182 ns (sign-off, worst of all modes and corners) | met, +0.182 ns (the slack check failed only on a stale pending row) |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.074 ns (sign-off, worst of all modes and corners) | met, +0.074 ns |
 | clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | met |
 | hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.047 ns | met, worst +0.047 ns |
-| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +1.985 ns (flow's extraction at the routed repair) | +0.650 ns after the change |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | 2.137 to 3.333 ns to flops (1,218 pins over), SRAMs 2.098 to 2.548 ns | the same tree |
+| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.978 ns (flow's extraction at the routed repair) | +0.502 ns after the change |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | missed: 2.052 to 3.348 ns to flops (587 pins over), SRAMs 1.950 to 2.412 ns | the same tree |
 | port registers from the mean clock arrival | <= 0.5 ns | met | met |
-| clock pin slew at the typical corner | <= 150 ps | met | met |
-| slew, capacitance and fanout | Liberty's limits | met at every corner | met (the electrical check failed only on a stale pending row) |
-| outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | missed: core 3,323.0 x 2,211.3 um (1.50:1) at 53.0 %, die 7,469,357 um2 | the base's outline (frozen) |
+| clock pin slew at the typical corner | <= 150 ps | missed: 175.6 ps at 3 of 20,707 register clock pins | the same tree |
+| slew, capacitance and fanout | Liberty's limits | missed: 4 SRAM address pins over the slew limit at the slow corner (0.648 ns against 0.595) | missed: the same 4 pins (0.699 ns) |
+| outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | met: core 3,300.5 x 2,196.2 um (1.50:1) at 53.7 %, die 7,368,750 um2 | the base's outline (frozen) |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (498 pins south, 118 west) | pins and outline kept |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | routing and antennas repaired in the stage |
-| static IR drop | <= 3 % per rail | 0.10 % at 142.5 mW | 0.10 % at 142.6 mW |
+| static IR drop | <= 3 % per rail | met at 141.9 mW | met at 142.0 mW |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
-| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized, 114,479 placed; size check passes | 92,623 synthesized from the patched RTL |
-| ECO change | <= 200 cells added, resized or moved, no flop added | | 184 cells by sign-off's count, 186 with the antenna diodes (113 spares rewired, 5 loop cells resized); no flop added |
-| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (2,491 or 2,492 and 776 flops) | all 9 shift |
+| cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized; size check passes | 92,623 synthesized from the patched RTL |
+| ECO change | <= 200 cells added, resized or moved, no flop added | | 173 cells by sign-off's count, 182 with the antenna diodes (115 spares rewired, no base cell resized); no flop added |
+| scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (20,707 scan flops) | all 9 shift |
 | no control output unknown after reset (own check) | none | none on the final netlist | none on the final netlist |
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | no TopMetal2 in the block |
 | DRC and LVS | no violation | DRC passes (the kit's deck; density not checked by the deck), LVS passes | DRC and LVS pass; frozen check passes |
-| equivalence, testbench, coverage, mutants | proved; every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass (lines 100 %, branches 99.7 %, mutants 86.7 % and 85.0 %) | pass on the patched RTL and both netlists |
-| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass, goals failed on the die area only | not signed off: SIGNOFF FAIL, 26 checks pass, goals failed on the die area, slack and electrical only on stale pending rows |
+| equivalence, testbench, coverage, mutants | proved; every run passes; 90 % lines and branches; 85 % of 30 and 70 % of 20 control mutants | pass | pass on the patched RTL and both netlists |
+| sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 26 checks pass, electrical and clocks failed | not signed off: SIGNOFF FAIL, 27 checks pass, electrical and clocks failed on the base's misses |
 
-Power at the workload is 142.5 mW, against 99.9 mW in the fifth layout: the 4,096 lookup registers that keep a hold mux instead of a clock gate are clocked every cycle (clock network 69.0 mW, registers 44.9 mW).
+Power at the workload is 141.9 mW. In the fifth layout it was 99.9 mW: the 4,096 lookup registers that keep a hold mux instead of a clock gate (from the sixth layout on) are clocked every cycle.
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, `make signoff` over both revisions, hold at both corners in both modes, the loop's 1.0 ns margin, the IR drop target, routing and antenna rules, the port register skew, the typical-corner clock slew, the hand-off views of release 1.0, and the integration notes of release 1.0. On the sixth layout also setup (+0.182 ns), slew, capacitance and fanout at every corner, and complete parasitics.
+Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, complete parasitics, the hand-off views of release 1.0, and the integration notes of release 1.0.
 
 Open:
 
-- The die area goal: 7,469,357 um2 against 7,370,000 on the sixth layout, because the floorplan sized the core from the cell area and the hold muxes of the lookup registers grew it. The floorplan now holds the core at the specification's outline (3,300.5 x 2,196.2 um core, die 7,368,685 um2, 53.7 % utilization in a trial through placement, setup -0.109 ns and loop +3.301 ns there, floorplan check passing), which has not been routed or signed off. Since the die is fixed at the floorplan, the goal is expected to pass, and its pending rows were removed so that the next sign-off run does not carry rows under which nothing fails.
-- Clock insertion: 3.333 ns at the slow corner against 3.0 ns on the sixth layout, the best maximum of six routed layouts, with 1,218 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
-- The power cost of the setup fix: 142.5 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
-- A whole `make signoff` from an empty build folder at one commit, and the ECO revision's sign-off with the pending list of that commit.
-- The integration notes and hand-off views still describe release 1.0. The views of the sixth layout were built for both revisions, but the project's hand-off check failed on one arc: the setup of the start input is not in corner order (-0.24683, -0.23285 and -0.23312 ns at fast, typical and slow; runs/sixth_routed_layout.rst).
+- Slew at four SRAM address pins (seventh layout, base and ECO). The routed repair stopped after its second pass, which met setup and hold, but that pass routes every signal net again and its new route left the pins over. The repair now takes a further pass while any slew or capacitance pin is over (commit 973a4c7). A trial of both changes from this run's placement is running.
+- Clock slew at the typical corner at three registers in the line buffers' channel, on a leaf buffer 190 um south of the channel. The tree stage now moves such registers to a sibling leaf inside the channel (commit 0c444ef).
+- Clock insertion: 3.348 ns at the slow corner against 3.0 ns on the seventh layout, 3.333 ns on the sixth, with 587 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
+- The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
+- The integration notes and hand-off views still describe release 1.0. The make run builds the seventh layout's views of both revisions last, and the hand-off check now times each model's setup arcs against the layout at its own corner (runs/handoff_model_check.rst).
 
-The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst) list what failed before each round of changes.
+The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst, runs/sixth_routed_layout.rst) list what failed before each round of changes.
 
 ## Layout of the repository
 
