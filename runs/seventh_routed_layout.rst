@@ -58,3 +58,8 @@ The ECO's sign-off run (signoff/quiraing_ecu_eco.toml, pending list of commit 33
     SIGNOFF FAIL quiraing_ecu_eco (not signed off): 27 passed; failed: clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
 
 It failed on the base's two misses, the clock pins unchanged (the tree is frozen) and the address pins worse: bank 7 B_ADDR[2] at 0.699 ns and B_ADDR[3] at 0.657 ns, against 0.648 and 0.626 ns in the base. The ECO stage does not repair slew, so the base must leave margin on those pins. The frozen check, goals (173 cells by sign-off's count), slack, DRC, LVS and the rest passed, and workload power is 142.0 mW. The ECO's own checks passed scan shift, the reset check, TopMetal2 spacing and the check that no flop was added (20,707 flops in both netlists), and failed clock insertion with the base's figures.
+
+Hand-off views
+--------------
+
+The make run's last step built the views of both revisions and read them back (22:25, 5 hours 20 minutes after the start). The hand-off check, which since commit 16d952f times each model's setup arcs against the layout at its own corner, passed for both: clock-to-output arcs grow from fast to slow at all 229 pins, the 215 setup arcs agree with the layout within 0.01 ps at each corner, and the SDC files read setup +0.074 ns in the func mode. The make target exited with an error, from the sign-off failures and the clock insertion check.

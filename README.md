@@ -25,7 +25,7 @@ The seventh routed layout is the latest. It was made by one `make signoff SIGNOF
 | outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | met: core 3,300.5 x 2,196.2 um (1.50:1) at 53.7 %, die 7,368,750 um2 | the base's outline (frozen) |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (498 pins south, 118 west) | pins and outline kept |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | routing and antennas repaired in the stage |
-| static IR drop | <= 3 % per rail | met at 141.9 mW | met at 142.0 mW |
+| static IR drop | <= 3 % per rail | met: 0.22 % (VDD) at 141.9 mW | met: 0.22 % at 142.0 mW |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
 | cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized; size check passes | 92,623 synthesized from the patched RTL |
 | ECO change | <= 200 cells added, resized or moved, no flop added | | 173 cells by sign-off's count, 182 with the antenna diodes (115 spares rewired, no base cell resized); no flop added |
@@ -40,7 +40,7 @@ Power at the workload is 141.9 mW. In the fifth layout it was 99.9 mW: the 4,096
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, complete parasitics, the hand-off views of release 1.0, and the integration notes of release 1.0.
+Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, complete parasitics, the hand-off views and integration notes of release 1.0, and the hand-off views of the seventh layout with the integration notes that describe them.
 
 Open:
 
@@ -48,7 +48,7 @@ Open:
 - Clock slew at the typical corner at three registers in the line buffers' channel, on a leaf buffer 190 um south of the channel. The tree stage now moves such registers to a sibling leaf inside the channel (commit 0c444ef).
 - Clock insertion: 3.348 ns at the slow corner against 3.0 ns on the seventh layout, 3.333 ns on the sixth, with 587 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
 - The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
-- The integration notes and hand-off views still describe release 1.0. The make run builds the seventh layout's views of both revisions last, and the hand-off check now times each model's setup arcs against the layout at its own corner (runs/handoff_model_check.rst).
+- A release: the seventh layout's hand-off views of both revisions were built and passed the hand-off check, which now times each model's setup arcs against the layout at its own corner (runs/handoff_model_check.rst), and the integration notes describe them. Release 1.0 stays the tagged release until a layout is signed off or its misses are listed under the three-attempt rule.
 
 The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst, runs/sixth_routed_layout.rst) list what failed before each round of changes.
 
