@@ -49,12 +49,12 @@ Findings
      - Four banks (879 um) and a rotated cache (785 um) on each side edge left 166 um of the 1,830 um height for two 80 um channels and the west pins. The rotated caches also turned their Metal4 supply pins parallel to the Metal5 straps.
      - serious
      - Caches unrotated as facing pairs in the south corners (785 x 463 um), bank columns above them, about 300 um of the west edge free of macros, channels of 80 um.
-     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflowed at the cache pairs until each pair stood 40 um off the side edge with a 120 um channel, and has had no overflow since (runs, Global route at the cache pairs, and every later routed run). The facing pairs' channels open only at their ends, so nets and clock nets from a channel to the space above a pair run round the macro. That made the worst paths, slews and clock latencies of the second run. Keeping the cache logic off that space overflowed global route in hold repair, and the clock cells of channel registers are now moved into the channel. In the fifth run 113 slew misses at the slow corner remained on such nets. From commit 6508fff the routed repair buffers every net over 2.0 ns of routed slew at its driver, and the sign-off of the sixth layout found no slew, capacitance or fanout miss (runs, Closure trials; Clock tree latency by stage; Third routed layout; Fifth routed layout; Sixth routed layout).
+     - floorplan check in CI (pin sides, macro orientation, channel widths). Global route overflowed at the cache pairs until each pair stood 40 um off the side edge with a 120 um channel, and has had no overflow since (runs, Global route at the cache pairs, and every later routed run). The facing pairs' channels open only at their ends, so nets and clock nets from a channel to the space above a pair run round the macro. That made the worst paths, slews and clock latencies of the second run. Keeping the cache logic off that space overflowed global route in hold repair, and the clock cells of channel registers are now moved into the channel. In the fifth run 113 slew misses at the slow corner remained on such nets. From commit 6508fff the routed repair buffers every net over 2.0 ns of routed slew at its driver, and the sign-off of the sixth layout found no slew, capacitance or fanout miss. On the seventh layout four SRAM address pins were over after the repair's second pass, which routes every net again, so the repair now takes a further pass while a slew or capacitance pin is over, and a channel register on a leaf outside its channel moves to a sibling leaf inside it (runs, Closure trials; Clock tree latency by stage; Third routed layout; Fifth routed layout; Sixth routed layout; Seventh routed layout).
    * - 8
      - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
      - serious
      - The 1.1 ns is stated, byte masks are tied high, and the delay cells are counted in the cell estimate and the channel area.
-     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in all six runs, with 1,446 hold buffers in the third (1,006 after the tree, 144 at global route, 296 after routing), against the 800 planned (runs, Third routed layout; Fifth routed layout; Sixth routed layout).
+     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in all seven runs, with 1,446 hold buffers in the third (1,006 after the tree, 144 at global route, 296 after routing), against the 800 planned (runs, Third routed layout; Fifth routed layout; Sixth routed layout).
    * - 9
      - At a stride of 720 bytes, the 64-byte line at row 5, column 7 (bytes 4,048 to 4,111) crossed a 4 KB boundary.
      - minor
@@ -69,7 +69,7 @@ Findings
      - Built from new cells, the ECO needs about 30 cells a bank, 240 in all, against the 200 allowed.
      - minor
      - At least 40 tied-off spare gates in each bank channel, placed after global placement, free rows in the channels, and 1.0 ns of loop slack kept in the base.
-     - the ECO run's cells_added, cells_resized and cells_moved. The first trial on the second routed layout rewired 134 spares and added 170 cells and 70 antenna diodes (240), and left the loop at -1.325 ns after extraction, the third trial used 176 cells with the loop at +0.405 ns, and the whole `make signoff` of commit b54f392 changed 182 cells (113 spares rewired) with the loop at +0.169 ns after extraction (runs, ECO trials; Fifth routed layout). Open: on the sixth layout (commit 6508fff) the same change took 182 cells and left the loop at -0.015 ns after extraction from +1.985 ns in the base, so the ECO stage stopped. The change takes 2.0 to 2.2 ns of the loop on every layout so far, more than the 1.0 ns that the base keeps (runs, Sixth routed layout).
+     - the ECO run's cells_added, cells_resized and cells_moved. The first trial on the second routed layout rewired 134 spares and added 170 cells and 70 antenna diodes (240), and left the loop at -1.325 ns after extraction, the third trial used 176 cells with the loop at +0.405 ns, and the whole `make signoff` of commit b54f392 changed 182 cells (113 spares rewired) with the loop at +0.169 ns after extraction (runs, ECO trials; Fifth routed layout). On the sixth layout (commit 6508fff) the change first left the loop at -0.015 ns after extraction, from +1.985 ns in the base, because it takes 2.0 to 2.2 ns of the loop. The ECO stage now resizes up to five weak base cells on loop paths under 1.0 ns, and took 186 cells with the loop at +0.650 ns. On the seventh layout (make run at commit 9ccde83) it needed no resize and took 173 cells by sign-off's count (182 with antenna diodes), with the loop at +0.502 ns from +2.978 ns in the base (runs, Sixth routed layout; Seventh routed layout).
    * - S1
      - Vector bursts of 128 bytes crossed 4 KB boundaries at bases that are multiples of 64 only. From VEC_BASE 0x10000040 the burst at 0x10000FC0 runs to 0x1000103F.
      - serious
