@@ -88,6 +88,24 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   proc sta_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
+  # Nets with a load pin over its own slew limit on the extraction get the same
+  # buffer. repair_design left bank 7's B_ADDR[2] of the seventh layout at 0.648 ns
+  # against the sram's 0.595 ns behind an sg13g2_inv_1, and in a trial it stayed over through three passes.
+  set over_report $reports/repair_routed_slew_pass$pass.txt
+  report_check_types -max_slew -violators > $over_report
+  set over_nets {}
+  set channel [open $over_report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set over_pin [get_pins -quiet $name]
+      if {$over_pin eq ""} {
+        error "no pin $name from $over_report"
+      }
+      dict set over_nets [[[sta::sta_to_db_pin $over_pin] getNet] getName] 1
+    }
+  }
+  close $channel
+
   set split_nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
@@ -98,7 +116,8 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
       continue
     }
     set pin [sta_pin $driver]
-    if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $split_slew_ns} {
+    if {[sta::is_clock $pin] ||
+        ([get_property $pin slew_max] <= $split_slew_ns && ![dict exists $over_nets [$net getName]])} {
       continue
     }
     lappend split_nets $net
@@ -134,7 +153,7 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   foreach inst $split_buffers {
     set_dont_touch [get_cells [$inst getName]]
   }
-  lappend summary "pass $pass: nets over $split_slew_ns ns of routed slew, buffered at the driver: [llength $split_buffers]"
+  lappend summary "pass $pass: nets over $split_slew_ns ns of routed slew or with a load over its limit, buffered at the driver: [llength $split_buffers]"
 
   # fanout repair with the weakest buffer left 1 ns chains on long nets. The margins
   # cover the typical corner, where the srams' pins allow less slew, and the
