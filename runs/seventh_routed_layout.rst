@@ -63,3 +63,27 @@ Hand-off views
 --------------
 
 The make run's last step built the views of both revisions and read them back (22:25, 5 hours 20 minutes after the start). The hand-off check, which since commit 16d952f times each model's setup arcs against the layout at its own corner, passed for both: clock-to-output arcs grow from fast to slow at all 229 pins, the 215 setup arcs agree with the layout within 0.01 ps at each corner, and the SDC files read setup +0.074 ns in the func mode. The make target exited with an error, from the sign-off failures and the clock insertion check.
+
+Trial of the two fixes
+----------------------
+
+A trial ran the flow from this run's placement with the scripts of commit 0c444ef (the tree stage change and the routed repair in up to three passes), in a checkout of its own, from 20:24 to 23:20, and then the sign-off command on its layout with ``--only electrical,clocks,slack`` in a separate output folder.
+
+=========================== ================================ ============================ ==========
+stage                       setup, slow (ns)                 hold, slow / fast (ns)       other
+=========================== ================================ ============================ ==========
+clock tree, after repair    -0.011 (TNS -0.02)               +0.050 / +0.050              15 channel registers moved to a leaf in their channel, 15 left on a leaf outside (no sibling with room)
+global route, after repair  -0.046 (TNS -0.08)               +0.005 / +0.013              overflow 0
+detailed route              -0.639 (TNS -37.2)               -0.078 / -0.097              332 slew and 4 capacitance pins over
+routed repair, pass 1       +0.313 (TNS 0)                   +0.133 / +0.044              2 slew and 1 capacitance pins over
+routed repair, pass 2       +0.285 (TNS 0)                   +0.122 / +0.043              2 slew pins over
+routed repair, pass 3       +0.328 (TNS 0)                   +0.121 / +0.041              4 slew pins over
+=========================== ================================ ============================ ==========
+
+The three hole filler registers moved from the leaf south of the line buffers' channel to the sibling leaf inside it. The sign-off command read ``clocks 16 of 16 items passed`` (typical-corner clock slew and port skew) and ``slack 39 of 39 items passed``, but electrical failed on the same kind of pins::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_projector.g_bank[7].u_loop.u_bank.u_macro/B_ADDR[2] 0.6574 ns (at most 0.5952), u_projector.g_bank[7].u_loop.u_bank.u_macro/B_ADDR[3] 0.6403 ns (at most 0.5952)
+
+The extra passes did not help. Bank 7's B_ADDR[2] and B_ADDR[3] stayed over through all three, behind the loop's ``cell_addr`` inverters (sg13g2_inv_1), and A_DIN[8] of both line buffers (one sg13g2_buf_2 across both macros) joined them in the last route. repair_design judges these nets on its own estimate, which misses the routed detour, so it never acts on them. The routed repair therefore now also buffers, at the driver, every net with a load pin over its own slew limit on the extraction. Before this change only nets over 2.0 ns at the driver were buffered. Five register clock pins of the hole filler stay on a leaf outside the channel, because the sibling inside already drives 8 registers. They read 87 ps in the seventh layout.
+
+A one-pass probe of the new rule (commit 3c1469f, with the pass count set to one in a copy of the script outside the repository) ran on the trial's repaired layout from 23:20 to 00:04. Because it started from a repaired database, its port buffering ran a second time and added 264 output buffers, so its cell count (270) is not that of a real pass. It buffered four nets at their drivers, among them bank 7's two address nets and the line buffers' A_DIN[8] net, and held setup at +0.289 ns and hold at +0.116 / +0.045 ns. Those pins were clear after the reroute. The new route left A_DIN[6] of both line buffers at 0.61 ns against 0.595, on a net that one sg13g2_buf_2 drives across both macros. In the stage, the next pass takes such a net up. The probe did not run that pass, and no sign-off has run on the rule.

@@ -10,7 +10,7 @@ The picture shows the routed base of the seventh layout (runs/seventh_routed_lay
 
 The block is not signed off. Release 1.0 (tag `v1.0`, the fifth routed layout of commit b54f392) stands as recorded in runs/fifth_routed_layout.rst: SIGNOFF FAIL for the base (setup -0.334 ns, 113 slow-corner slew pins) and SIGNOFF OPEN for the ECO revision.
 
-The seventh routed layout is the latest. It was made by one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, started on a clean checkout of commit 33432f6 and fast-forwarded during placement to commit 9ccde83, which changes only the hand-off check and the records, so every stage ran with the scripts of 9ccde83. The figures below come from that run. Its base fails two checks of the sign-off command by small margins: four SRAM address pins over the slow corner's slew limit, and three register clock pins over 150 ps of slew at the typical corner. Both causes have changes in the flow (commits 973a4c7 and 0c444ef) that no sign-off run has yet covered.
+The seventh routed layout is the latest. It was made by one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, started on a clean checkout of commit 33432f6 and fast-forwarded during placement to commit 9ccde83, which changes only the hand-off check and the records, so every stage ran with the scripts of 9ccde83. The figures below come from that run. Its base fails two checks of the sign-off command by small margins: four SRAM address pins over the slow corner's slew limit, and three register clock pins over 150 ps of slew at the typical corner. Both causes have changes in the flow (commits 973a4c7, 3c1469f and 0c444ef). A trial from the same placement passed the clocks check with the tree change, and a probe cleared the slew pins with the repair change, but no whole sign-off run has covered them yet.
 
 | target (the specification's) | limit | base, seventh layout | ECO revision, seventh layout |
 |---|---|---|---|
@@ -44,8 +44,8 @@ Closed: the specification with its floorplan and clocking, the interface specifi
 
 Open:
 
-- Slew at four SRAM address pins (seventh layout, base and ECO). The routed repair stopped after its second pass, which met setup and hold, but that pass routes every signal net again and its new route left the pins over. The repair now takes a further pass while any slew or capacitance pin is over (commit 973a4c7). A trial of both changes from this run's placement is running.
-- Clock slew at the typical corner at three registers in the line buffers' channel, on a leaf buffer 190 um south of the channel. The tree stage now moves such registers to a sibling leaf inside the channel (commit 0c444ef).
+- Slew at four SRAM address pins (seventh layout, base and ECO). A trial of the changes below from the run's placement showed that extra repair passes do not help: repair_design judges these nets on its own estimate and never acts on them, and bank 7's B_ADDR[2] stayed at 0.657 ns through three passes. The routed repair now also buffers at its driver every net with a load pin over its slew limit on the extraction (commit 3c1469f). A one-pass probe of that rule on the trial's repaired layout buffered the four nets and cleared those pins, but its new route left A_DIN[6] of both line buffers at 0.61 ns against 0.595, which the next pass would take up; no whole run has been made with it yet.
+- Clock slew at the typical corner at three registers in the line buffers' channel, on a leaf buffer 190 um south of the channel. The tree stage now moves such registers to a sibling leaf inside the channel (commit 0c444ef). In the trial, the sign-off command's clocks check passed (16 of 16 items) and slack passed (runs/seventh_routed_layout.rst, Trial of the two fixes), but no whole run has been made with it yet.
 - Clock insertion: 3.348 ns at the slow corner against 3.0 ns on the seventh layout, 3.333 ns on the sixth, with 587 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns).
 - The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 - A release: the seventh layout's hand-off views of both revisions were built and passed the hand-off check, which now times each model's setup arcs against the layout at its own corner (runs/handoff_model_check.rst), and the integration notes describe them. Release 1.0 stays the tagged release until a layout is signed off or its misses are listed under the three-attempt rule.
