@@ -405,4 +405,4 @@ tie_near          the three kinds that occur, one cycle apart        differ at t
 tie_far           the three kinds that occur, two cycles apart       differ at the zero cell
 ================= ================================================== =======================
 
-The ECO revision has its own sign-off configuration with the limits of the base, the routed base database as its frozen start, and a goal of at most 200 standard cells added, resized or moved. An own check (make eco-flops) compares the flop instances of the two final netlists. The ECO stage (make eco-layout) rewires the spares of the routed base, adds the few cells that no spare can serve, reroutes the changed nets, repairs antennas and streams out, and stops when more than 200 cells are changed or the loop's setup slack is negative.
+The ECO revision has its own sign-off configuration with the limits of the base, the routed base database as its frozen start, and a goal of at most 200 standard cells added, resized or moved. An own check (make eco-flops) compares the flop instances of the two final netlists. The ECO stage (make eco-layout) rewires the spares of the routed base, adds the few cells that no spare can serve, reroutes the changed nets, repairs antennas and streams out, and stops when more than 200 cells are changed or the loop's setup slack is negative. The router also moves wires of nets beside the changed ones, and on the seventh layout that raised one SRAM address pin's slew by 46 ps, so a second step reads the change's extraction and gives every net with a pin over its slew or capacitance limit a sg13g2_buf_8 at its driver, then reroutes only those nets. Its buffers and their antenna diodes count against the 200 cells.
