@@ -87,3 +87,14 @@ The three hole filler registers moved from the leaf south of the line buffers' c
 The extra passes did not help. Bank 7's B_ADDR[2] and B_ADDR[3] stayed over through all three, behind the loop's ``cell_addr`` inverters (sg13g2_inv_1), and A_DIN[8] of both line buffers (one sg13g2_buf_2 across both macros) joined them in the last route. repair_design judges these nets on its own estimate, which misses the routed detour, so it never acts on them. The routed repair therefore now also buffers, at the driver, every net with a load pin over its own slew limit on the extraction. Before this change only nets over 2.0 ns at the driver were buffered. Five register clock pins of the hole filler stay on a leaf outside the channel, because the sibling inside already drives 8 registers. They read 87 ps in the seventh layout.
 
 A one-pass probe of the new rule (commit 3c1469f, with the pass count set to one in a copy of the script outside the repository) ran on the trial's repaired layout from 23:20 to 00:04. Because it started from a repaired database, its port buffering ran a second time and added 264 output buffers, so its cell count (270) is not that of a real pass. It buffered four nets at their drivers, among them bank 7's two address nets and the line buffers' A_DIN[8] net, and held setup at +0.289 ns and hold at +0.116 / +0.045 ns. Those pins were clear after the reroute. The new route left A_DIN[6] of both line buffers at 0.61 ns against 0.595, on a net that one sg13g2_buf_2 drives across both macros. In the stage, the next pass takes such a net up. The probe did not run that pass, and no sign-off has run on the rule.
+
+The ECO on the trial's layout
+-----------------------------
+
+The ECO stage of commit 1d8dc7b ran on the trial's repaired layout (with its three passes, before the buffering rule) on 4 threads. It rewired 115 spares and changed 173 cells, 179 with the antenna diodes. Setup read +0.328 ns, hold +0.134 / +0.041 ns and the loop +0.462 ns. The sign-off command with ``--only electrical,clocks,slack,frozen`` passed frozen, slack and clocks, and failed electrical on the trial's own address pins, now worse::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_projector.g_bank[7].u_loop.u_bank.u_macro/B_ADDR[2] 0.7031 ns (at most 0.5952), u_projector.g_bank[7].u_loop.u_bank.u_macro/B_ADDR[3] 0.6625 ns (at most 0.5952)
+
+The address net itself did not change: 26.2 fF in both extractions, with the same pins. Its driver, the ``cell_addr`` inverter (sg13g2_inv_1), takes its input from an sg13g2_a21oi_1 whose net the router moved while it routed the changed nets beside it, from 75.5 to 87.4 fF. The inverter's input slew rose with it, and its output slew too. Any pin near its limit in the base can go over in the same way, so the ECO stage now has a second step (commit e33522f). It reads the layout as the change wrote it, with the change's own extraction, buffers at the driver every net with a pin over its slew or capacitance limit, and reroutes only those nets.
+
+On the trial's ECO the step found three nets (bank 7's B_ADDR[2] and B_ADDR[3], and the line buffers' shared A_DIN[8]) and placed three sg13g2_buf_8, with no antenna diode, in 16 minutes. Setup, hold and the loop were unchanged, and the step's extraction showed no pin over. The sign-off command on that layout with ``--only electrical,clocks,slack,frozen,goals`` passed electrical (19 of 19 items), clocks, slack and frozen, and counted 176 changed cells. Its goals check stopped with an error because a partial run measures neither the workload figure nor the die area.
