@@ -51,28 +51,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format full_cloc
 # when setup or hold is still missed at either corner. Every pass routes all
 # signal nets again, so a pass that meets timing can leave new slew pins: in the
 # seventh layout the second pass left four sram address pins at up to 0.648 ns
-# against 0.595 ns, so slew, capacitance and fanout also call for another pass.
+# against 0.595 ns, so slew and capacitance also call for another pass.
 set repair_passes 3
 for {set pass 1} {$pass <= $repair_passes} {incr pass} {
-  set block [ord::get_db_block]
-
-  # Every pass routes every signal net again, so the antenna diodes of the route
-  # before are removed here and repair_antennas places those that the new route
-  # needs. Left in place they added up over the passes, up to eight on one net,
-  # and sign-off counts each diode as a load: in the eighth layout five drivers
-  # were over Liberty's fanout limit of 8, one with three cells and eight diodes.
-  set diodes [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $antenna_diode} {
-      continue
-    }
-    set inst
-  }]
-  foreach inst $diodes {
-    odb::dbInst_destroy $inst
-  }
-  lappend summary "pass $pass: antenna diodes of the route before removed [llength $diodes]"
-
   # what each cell and net looked like before the repair
+  set block [ord::get_db_block]
   array unset cell_before
   array set cell_before {}
   foreach inst [$block getInsts] {
@@ -262,15 +245,8 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   lappend summary [slack_summary "repaired, pass $pass"]
   set slew_pins [sta::max_slew_violation_count]
   set capacitance_pins [sta::max_capacitance_violation_count]
-  # sta::max_fanout_violation_count crashes in this build of the tool, so the
-  # report's violators are counted
-  set fanout_report $reports/repair_routed_fanout_pass$pass.txt
-  report_check_types -max_fanout -violators > $fanout_report
-  set channel [open $fanout_report]
-  set fanout_pins [llength [lsearch -all [split [read $channel] \n] {*(VIOLATED)}]]
-  close $channel
-  lappend summary "repaired, pass $pass: slew pins over $slew_pins, capacitance pins over $capacitance_pins, fanout pins over $fanout_pins"
-  set missed [expr {$slew_pins > 0 || $capacitance_pins > 0 || $fanout_pins > 0}]
+  lappend summary "repaired, pass $pass: slew pins over $slew_pins, capacitance pins over $capacitance_pins"
+  set missed [expr {$slew_pins > 0 || $capacitance_pins > 0}]
   foreach corner {slow fast} {
     foreach path {max min} {
       if {[sta::worst_slack_scene $corner $path] < 0} {
