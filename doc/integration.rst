@@ -15,20 +15,20 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the seventh routed layout, the base of the make run at commit 9ccde83, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the eighth routed layout, the base of the make run at commit 1d8dc7b, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
 
 ========== ======= ==================================== =====================
 clock      corner  flops, earliest / mean / latest (ns) SRAMs (ns)
 ========== ======= ==================================== =====================
-clk_core   slow    2.052 / 2.694 / 3.348                1.950 / 2.110 / 2.412
-clk_core   typical 1.303 / 1.730 / 2.145                1.244 / 1.358 / 1.545
-clk_core   fast    0.884 / 1.184 / 1.465                0.844 / 0.931 / 1.060
-clk_fabric slow    0.606 / 1.138 / 1.266
-clk_fabric typical 0.380 / 0.728 / 0.810
-clk_fabric fast    0.251 / 0.487 / 0.543
+clk_core   slow    2.030 / 2.676 / 3.348                1.913 / 2.081 / 2.393
+clk_core   typical 1.286 / 1.717 / 2.150                1.219 / 1.337 / 1.531
+clk_core   fast    0.871 / 1.174 / 1.473                0.827 / 0.916 / 1.050
+clk_fabric slow    0.603 / 1.135 / 1.269
+clk_fabric typical 0.378 / 0.727 / 0.812
+clk_fabric fast    0.250 / 0.486 / 0.543
 ========== ======= ==================================== =====================
 
-The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.16 ns lower. The ECO keeps the clock tree as it is.
+The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.15 ns lower. The ECO keeps the clock tree as it is.
 
 Resets
 ------
@@ -121,4 +121,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the seventh layout were built by the make run at commit 9ccde83 and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner, every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.074 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the eighth layout were built in the checkout of its make run (commit 0ea0224) and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner, every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.329 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.
