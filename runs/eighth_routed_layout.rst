@@ -44,9 +44,14 @@ Each of the two checks failed on one item only, the stale row:
 
 Every slew, capacitance and fanout item passed in both modes at all three corners. The worst slew is 0.529 ns at bank 6's A_DIN[9] against 0.595 ns at the slow corner, and the worst fanout 3. The register clock pins read at most 89.3 ps at the typical corner against 150 (175.6 ps on the seventh layout), and the port registers lie within 0.311 ns of the mean arrival. Every other check passed: slack (setup +0.32881 ns, hold +0.046148 ns, worst over both modes and all corners), goals (die area 7.3687 mm2, 8.84 cycles per block), IR drop (VDD 0.219 %, VSS 0.064 %), power (141.9 mW at the workload), DRC (107 minutes), LVS, routing, antenna, grid, parasitics, equivalence, rtl, mutants, coverage, bench and gatesim.
 
-The base is therefore not signed off by this run, although no check found a miss on its layout. The rows had been kept because no whole run had yet covered the fixes. They were removed at 04:38, and a sign-off run with the list of commit 0ea0224 was not repeated on this build in the session: it takes about 110 minutes with 25 GB and could not run beside the ECO's.
+The base is therefore not signed off by this run, although no check found a miss on its layout. The rows had been kept because no whole run had yet covered the fixes. They were removed at 04:38. A whole sign-off run with the list of commit 0ea0224 was not repeated on this build, since it takes about 110 minutes with up to 25 GB and could not run beside the ECO's. Only the two checks were run again, on the same build with that list, in an output folder of their own (``signoff run signoff/quiraing_ecu.toml --only electrical,clocks``)::
 
-The flow's own reading of fanout counts antenna diodes as loads and showed five drivers over 8 (one sg13g2_buf_8 with three cells and eight diodes). The sign-off command's fanout check does not count the diodes and read at most 3. A change to the routed repair that removed the diodes between passes was made on that reading and reverted (commit b52b9c4).
+    PASS  electrical   19 of 19 items passed, 358 s
+            note: antenna diodes count as capacitance, and not as fanout
+    PASS  clocks       16 of 16 items passed, 1118 s
+    SIGNOFF PARTIAL quiraing_ecu (not signed off): 2 passed; not run: lock, design, ...
+
+The flow's own reading of fanout counts antenna diodes as loads and showed five drivers over 8 (one sg13g2_buf_8 with three cells and eight diodes). The sign-off command's fanout check counts the diodes as capacitance and not as fanout, as its note says, and read at most 3. A change to the routed repair that removed the diodes between passes was made on that reading and reverted (commit b52b9c4).
 
 Own checks
 ----------
