@@ -68,7 +68,7 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wi
 
 The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
 
-Power and drop at the strip workload, from the sign-off runs on the seventh layout (the make run at commit 9ccde83; typical corner, activity of the workload run on the netlist):
+Power and drop at the strip workload, from the sign-off runs on the eighth layout (the make run at commit 1d8dc7b; typical corner, activity of the workload run on the netlist):
 
 ============ ========== ================== ============ =================================
 revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop

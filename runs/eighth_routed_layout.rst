@@ -73,6 +73,12 @@ The ECO on this layout
 
 The ECO stage ran beside the base's sign-off, from 04:05 to 04:55. It rewired 115 spares and changed 173 cells, 182 with the antenna diodes, with no base cell resized. The loop read +2.956 ns at the ECO's global route and +0.416 ns after extraction, with setup +0.329 ns and hold +0.143 / +0.047 ns. The new second step read the change's extraction and found no pin over its slew or capacitance limit, so it left the layout as it was.
 
+The ECO's sign-off run (signoff/quiraing_ecu_eco.toml, pending list of commit 0ea0224) ran from 05:38 to 07:35 and ended::
+
+    SIGNOFF PASS quiraing_ecu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+It read setup +0.32881 ns and hold +0.047324 ns, worst slew 0.557 ns at bank 0's A_DIN[10] against 0.595 ns, register clock slew 89.3 ps at the typical corner, port registers within 0.310 ns of the mean arrival, 173 changed cells by its count (added, with none resized or moved), IR drop 0.219 % (VDD), 142.0 mW at the workload and 8.85 cycles per block. DRC took 113 minutes. The frozen check passed. The ECO's own checks passed scan shift, the reset check, TopMetal2 spacing and the check that no flop was added (20,707 in both netlists), and failed clock insertion with the base's figures (3.348 ns, 513 pins over), the listed miss.
+
 Hand-off views
 --------------
 
