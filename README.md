@@ -17,7 +17,7 @@ The eighth routed layout is the latest. It was made by one `make signoff SIGNOFF
 | clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.329 ns (sign-off, worst of all modes and corners) | met, +0.329 ns |
 | clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | met |
 | hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.046 ns | met, worst +0.047 ns |
-| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.935 ns (flow's extraction at the routed repair) | +0.416 ns after the change |
+| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.935 ns (a timing probe outside the repository on the run's routed repair database and its extraction) | +0.416 ns after the change |
 | clock insertion delay to every flop and SRAM | <= 3.0 ns | missed: 2.030 to 3.348 ns to flops (513 pins over), SRAMs 1.913 to 2.393 ns | the same tree |
 | port registers from the mean clock arrival | <= 0.5 ns | met, 0.311 ns | met, 0.310 ns |
 | clock pin slew at the typical corner | <= 150 ps | met, 89.3 ps | met, 89.3 ps |
@@ -44,7 +44,7 @@ Closed: the specification with its floorplan and clocking, the interface specifi
 
 Open:
 
-- The base's SIGNOFF PASS. On the eighth layout every check of the sign-off command passed except the two stale pending rows, which were removed after the run had read them (commit 0ea0224). A sign-off run with the corrected list was not repeated on that build. The next whole `make signoff` from an empty build folder, with the list as it stands, is the run that must give the verdict.
+- The base's SIGNOFF PASS. On the eighth layout every check of the sign-off command passed except the two stale pending rows, which were removed after the run had read them (commit 0ea0224). A whole sign-off run with the corrected list was not repeated on that build; only the electrical and clocks checks were, and both passed (SIGNOFF PARTIAL, runs/eighth_routed_layout.rst). The next whole `make signoff` from an empty build folder, with the list as it stands, is the run that must give the verdict.
 - Clock insertion: 3.348 ns at the slow corner against 3.0 ns on the eighth and seventh layouts, 3.333 ns on the sixth, with 513 pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns), so it stays a listed miss under the three-attempt rule, and the make target fails on it.
 - The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 - A release: Release 1.0 stays the tagged release until a layout is signed off or its misses are listed under the three-attempt rule.
