@@ -54,7 +54,7 @@ Findings
      - DIN needs up to 1.1 ns of hold at the slow corner, which a macro clock 0.3 to 0.5 ns early does not cover. About 800 pins need delay cells, half of them in the bank channels.
      - serious
      - The 1.1 ns is stated, byte masks are tied high, and the delay cells are counted in the cell estimate and the channel area.
-     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in all eight runs, with 1,446 hold buffers in the third (1,006 after the tree, 144 at global route, 296 after routing), against the 800 planned (runs, Third routed layout; Fifth routed layout; Sixth routed layout).
+     - hold at the slow and fast corners in the routed runs, with the count of hold cells: met at sign-off in all nine runs (+0.045 ns on the ninth), with 1,446 hold buffers in the third (1,006 after the tree, 144 at global route, 296 after routing), against the 800 planned (runs, Third routed layout; Fifth routed layout; Sixth routed layout).
    * - 9
      - At a stride of 720 bytes, the 64-byte line at row 5, column 7 (bytes 4,048 to 4,111) crossed a 4 KB boundary.
      - minor
@@ -69,7 +69,7 @@ Findings
      - Built from new cells, the ECO needs about 30 cells a bank, 240 in all, against the 200 allowed.
      - minor
      - At least 40 tied-off spare gates in each bank channel, placed after global placement, free rows in the channels, and 1.0 ns of loop slack kept in the base.
-     - the ECO run's cells_added, cells_resized and cells_moved. The first trial on the second routed layout rewired 134 spares and added 170 cells and 70 antenna diodes (240), and left the loop at -1.325 ns after extraction, the third trial used 176 cells with the loop at +0.405 ns, and the whole `make signoff` of commit b54f392 changed 182 cells (113 spares rewired) with the loop at +0.169 ns after extraction (runs, ECO trials; Fifth routed layout). On the sixth layout (commit 6508fff) the change first left the loop at -0.015 ns after extraction, from +1.985 ns in the base, because it takes 2.0 to 2.2 ns of the loop. The ECO stage now resizes up to five weak base cells on loop paths under 1.0 ns, and took 186 cells with the loop at +0.650 ns. On the seventh layout (make run at commit 9ccde83) it needed no resize and took 173 cells by sign-off's count (182 with antenna diodes), with the loop at +0.502 ns from +2.978 ns in the base. On the eighth layout (make run at commit 1d8dc7b) it again needed no resize and took 173 cells by its own count before antenna diodes (182 with them), with the loop at +0.416 ns from +2.935 ns in the base (runs, Sixth routed layout; Seventh routed layout; Eighth routed layout).
+     - the ECO run's cells_added, cells_resized and cells_moved. The first trial on the second routed layout rewired 134 spares and added 170 cells and 70 antenna diodes (240), and left the loop at -1.325 ns after extraction, the third trial used 176 cells with the loop at +0.405 ns, and the whole `make signoff` of commit b54f392 changed 182 cells (113 spares rewired) with the loop at +0.169 ns after extraction (runs, ECO trials; Fifth routed layout). On the sixth layout (commit 6508fff) the change first left the loop at -0.015 ns after extraction, from +1.985 ns in the base, because it takes 2.0 to 2.2 ns of the loop. The ECO stage now resizes up to five weak base cells on loop paths under 1.0 ns, and took 186 cells with the loop at +0.650 ns. On the seventh layout (make run at commit 9ccde83) it needed no resize and took 173 cells by sign-off's count (182 with antenna diodes), with the loop at +0.502 ns from +2.978 ns in the base. On the eighth layout (make run at commit 1d8dc7b) it again needed no resize and took 173 cells by its own count before antenna diodes (182 with them), with the loop at +0.416 ns from +2.935 ns in the base. On the ninth layout (make run at commit f2db151) it took 173 cells (177 with antenna diodes), with the loop at +0.480 ns from +2.896 ns in the base (runs, Sixth routed layout; Seventh routed layout; Eighth routed layout; Ninth routed layout).
    * - S1
      - Vector bursts of 128 bytes crossed 4 KB boundaries at bases that are multiples of 64 only. From VEC_BASE 0x10000040 the burst at 0x10000FC0 runs to 0x1000103F.
      - serious

@@ -15,17 +15,17 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the eighth routed layout, the base of the make run at commit 1d8dc7b, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the ninth routed layout, the base of the make run at commit f2db151, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
 
 ========== ======= ==================================== =====================
 clock      corner  flops, earliest / mean / latest (ns) SRAMs (ns)
 ========== ======= ==================================== =====================
-clk_core   slow    2.030 / 2.676 / 3.348                1.913 / 2.081 / 2.393
-clk_core   typical 1.286 / 1.717 / 2.150                1.219 / 1.337 / 1.531
-clk_core   fast    0.871 / 1.174 / 1.473                0.827 / 0.916 / 1.050
-clk_fabric slow    0.603 / 1.135 / 1.269
-clk_fabric typical 0.378 / 0.727 / 0.812
-clk_fabric fast    0.250 / 0.486 / 0.543
+clk_core   slow    2.054 / 2.701 / 3.377                1.935 / 2.104 / 2.424
+clk_core   typical 1.304 / 1.734 / 2.165                1.233 / 1.352 / 1.552
+clk_core   fast    0.882 / 1.186 / 1.481                0.836 / 0.926 / 1.063
+clk_fabric slow    0.602 / 1.133 / 1.269
+clk_fabric typical 0.377 / 0.725 / 0.812
+clk_fabric fast    0.249 / 0.485 / 0.543
 ========== ======= ==================================== =====================
 
 The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.15 ns lower. The ECO keeps the clock tree as it is.
@@ -68,12 +68,12 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wi
 
 The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
 
-Power and drop at the strip workload, from the sign-off runs on the eighth layout (the make run at commit 1d8dc7b; typical corner, activity of the workload run on the netlist):
+Power and drop at the strip workload, from the sign-off runs (typical corner, activity of the workload run on the netlist). The base row is from the ninth layout (the make run at commit f2db151), and the ECO row from the eighth (the make run at commit 1d8dc7b):
 
 ============ ========== ================== ============ =================================
 revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop
 ============ ========== ================== ============ =================================
-base         141.9      68.4               20.1         VDD 0.22 % (2.62 mV), VSS 0.064 %
+base         141.9      68.5               20.1         VDD 0.22 % (2.61 mV), VSS 0.064 %
 ECO          142.0      68.5               20.1         VDD 0.22 % (2.62 mV), VSS 0.064 %
 ============ ========== ================== ============ =================================
 
@@ -121,4 +121,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the eighth layout were built in the checkout of its make run (commit 0ea0224) and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner, every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.329 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the ninth layout were built in the checkout of its make run (commit f2db151) and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner (229 pins), every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.207 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.

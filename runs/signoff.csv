@@ -1,19 +1,19 @@
 name,figure,value
 quiraing_ecu,bench_cycles_per_block,8.84
 quiraing_ecu,bench_frame_cycles,41288
-quiraing_ecu,cell_area_um2,2.39851e+06
+quiraing_ecu,cell_area_um2,2.39888e+06
 quiraing_ecu,core_area_um2,7.24845e+06
 quiraing_ecu,die_area_um2,7.36875e+06
 quiraing_ecu,excepted_endpoints,5078
 quiraing_ecu,exceptions,20
-quiraing_ecu,hold_slack_ns,0.046148
+quiraing_ecu,hold_slack_ns,0.044903
 quiraing_ecu,max_delays_ns,68.7
 quiraing_ecu,period_ns,8.7
-quiraing_ecu,power_mw,141.906
-quiraing_ecu,setup_slack_ns,0.328812
+quiraing_ecu,power_mw,141.929
+quiraing_ecu,setup_slack_ns,0.206608
 quiraing_ecu,synth_cells,91375
 quiraing_ecu,timed_endpoints,89848
-quiraing_ecu,wire_length_um,7.49544e+06
+quiraing_ecu,wire_length_um,7.50195e+06
 quiraing_ecu_eco,bench_cycles_per_block,8.85
 quiraing_ecu_eco,bench_frame_cycles,41342
 quiraing_ecu_eco,cell_area_um2,2.40158e+06
