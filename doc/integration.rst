@@ -68,13 +68,13 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wi
 
 The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
 
-Power and drop at the strip workload, from the sign-off runs (typical corner, activity of the workload run on the netlist). The base row is from the ninth layout (the make run at commit f2db151), and the ECO row from the eighth (the make run at commit 1d8dc7b):
+Power and drop at the strip workload, from the sign-off runs (typical corner, activity of the workload run on the netlist). Both rows are from the ninth layout (the make run at commit f2db151):
 
 ============ ========== ================== ============ =================================
 revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop
 ============ ========== ================== ============ =================================
 base         141.9      68.5               20.1         VDD 0.22 % (2.61 mV), VSS 0.064 %
-ECO          142.0      68.5               20.1         VDD 0.22 % (2.62 mV), VSS 0.064 %
+ECO          142.0      68.5               20.1         VDD 0.22 % (2.61 mV), VSS 0.064 %
 ============ ========== ================== ============ =================================
 
 The clock network takes 24 mW more than in release 1.0 (44.0 mW), because the 4,096 tag, valid and run-number registers of the cache lookups keep a hold mux instead of a clock gate and are clocked every cycle. Leakage is 0.04 mW at the typical corner. The power is the sign-off run's figure for the workload run on the final netlist at the typical corner, without glitches.

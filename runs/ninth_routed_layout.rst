@@ -1,7 +1,7 @@
 Ninth routed layout
 ===================
 
-This layout is the base of one `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit f2db151 in an empty build folder, started at 08:52 and not fast-forwarded. Its scripts are those of the eighth layout, and the pending list is the one that the eighth layout's partial run had corrected. It is the first whole sign-off run of the base that gave SIGNOFF PASS.
+This layout is the base of one `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit f2db151 in an empty build folder, started at 08:52 and not fast-forwarded. Its scripts are those of the eighth layout, and the pending list is the one that the eighth layout's partial run had corrected. It is the first whole sign-off run of the base that gave SIGNOFF PASS, and its ECO revision passed as well.
 
 Stages
 ------
@@ -64,4 +64,12 @@ Since the tree stage repeated the eighth layout's, the 29 ps and the 141 more pi
 The ECO on this layout
 ----------------------
 
-The ECO stage ran beside the base's sign-off and ended at about 13:40. It rewired 115 spares and changed 173 cells, 177 after antenna repair. The loop read +2.708 ns at the ECO's global route and +0.480 ns after extraction, with setup +0.207 ns and hold +0.101 / +0.045 ns. The second step found no pin over its slew or capacitance limit and left the layout as it was. The hand-off views of both revisions were built and checked by `make handoff` and `make handoff-eco` in the same checkout from 13:47 to 14:15, and their SDC files time the layout with setup +0.207 ns in the func mode.
+The ECO stage ran beside the base's sign-off and ended at about 13:40. It rewired 115 spares and changed 173 cells, 177 after antenna repair. The loop read +2.708 ns at the ECO's global route and +0.480 ns after extraction, with setup +0.207 ns and hold +0.101 / +0.045 ns. The second step found no pin over its slew or capacitance limit and left the layout as it was.
+
+The ECO's sign-off run (signoff/quiraing_ecu_eco.toml) followed the base's, from 14:15 to 15:38, and ended::
+
+    SIGNOFF PASS quiraing_ecu_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+It read setup +0.20661 ns and hold +0.04502 ns, worst slew 0.574 ns at bank 0's A_DIN[10] against 0.595 ns, register clock slew 89.3 ps at the typical corner, port registers within 0.310 ns of the mean arrival, 173 changed cells by its count (added, none removed, resized or moved), IR drop 0.218 % (VDD), 142.0 mW at the workload and 8.85 cycles per block. DRC took 83 minutes, and the frozen check passed. The ECO's own checks passed scan shift, the reset check, TopMetal2 spacing and the check that no flop was added (20,707 in both netlists), and failed clock insertion with the base's tree (3.377 ns, 654 pins over), the listed miss. The make run then found the hand-off views built and ended at 15:39 with an error from the two clock tree checks only.
+
+The hand-off views of both revisions were built and checked by `make handoff` and `make handoff-eco` in the same checkout from 13:47 to 14:15, and their SDC files time the layout with setup +0.207 ns in the func mode.

@@ -8,27 +8,27 @@ The picture shows the routed base of the ninth layout (runs/ninth_routed_layout.
 
 ## Status
 
-The base revision is signed off by the sign-off command: one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, on a clean checkout of commit f2db151, gave SIGNOFF PASS for quiraing_ecu with every check passing (28 passed), the ninth routed layout (runs/ninth_routed_layout.rst). The ECO revision gave SIGNOFF PASS on the eighth layout (29 passed, runs/eighth_routed_layout.rst). The ninth run's ECO sign-off had not ended when these figures were written. Clock insertion delay misses its 3.0 ns target on both revisions (3.377 ns), and stays a listed miss under the three-attempt rule, so the block as a whole is not signed off against every target: the project's own clock tree check fails, and the make target exits with an error on it. Every other own check passes. Release 1.0 (tag `v1.0`, the fifth routed layout of commit b54f392) is the last tagged release.
+The base revision is signed off by the sign-off command: one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, on a clean checkout of commit f2db151, gave SIGNOFF PASS for quiraing_ecu with every check passing (28 passed), the ninth routed layout (runs/ninth_routed_layout.rst). The ECO revision, made on that base by the same run, gave SIGNOFF PASS as well (29 passed). Clock insertion delay misses its 3.0 ns target on both revisions (3.377 ns), and stays a listed miss under the three-attempt rule, so the block as a whole is not signed off against every target: the project's own clock tree check fails, and the make target exits with an error on it. Every other own check passes, on both revisions. Release 1.1 (tag `v1.1`) is this layout: its hand-off views of both revisions were built and checked in the run's checkout. Release 1.0 (tag `v1.0`) was the fifth routed layout of commit b54f392.
 
-The base column below comes from the ninth layout's run of commit f2db151, and the ECO column from the eighth layout's run (commit 1d8dc7b, fast-forwarded to 0ea0224 before its ECO sign-off, runs/eighth_routed_layout.rst).
+The figures below come from that run of commit f2db151. The commits after it change only the documents, the run records and the clock insertion figure in the pending list.
 
-| target (the specification's) | limit | base, ninth layout | ECO revision, eighth layout |
+| target (the specification's) | limit | base, ninth layout | ECO revision, ninth layout |
 |---|---|---|---|
-| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.207 ns (sign-off, worst of all modes and corners) | met, +0.329 ns |
+| clk_core setup at slow corner, 1.08 V, 125 C | 8.70 ns, WNS >= 0 | met, +0.207 ns (sign-off, worst of all modes and corners) | met, +0.207 ns |
 | clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | met |
-| hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.045 ns | met, worst +0.047 ns |
-| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.896 ns (a timing probe outside the repository on the run's routed repair database and its extraction) | +0.416 ns after the change (+0.480 ns on the ninth layout) |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | missed: 2.054 to 3.377 ns to flops (654 pins over), SRAMs 1.935 to 2.424 ns | the same tree, 2.030 to 3.348 ns (513 pins over) |
+| hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.045 ns | met, worst +0.045 ns |
+| collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.896 ns (a timing probe outside the repository on the run's routed repair database and its extraction) | +0.480 ns after the change |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns | missed: 2.054 to 3.377 ns to flops (654 pins over), SRAMs 1.935 to 2.424 ns | the same tree, 2.054 to 3.377 ns (654 pins over) |
 | port registers from the mean clock arrival | <= 0.5 ns | met, 0.312 ns | met, 0.310 ns |
 | clock pin slew at the typical corner | <= 150 ps | met, 89.3 ps | met, 89.3 ps |
-| slew, capacitance and fanout | Liberty's limits | met (worst slew 0.533 ns against 0.595 at the slow corner) | met (worst slew 0.557 ns) |
+| slew, capacitance and fanout | Liberty's limits | met (worst slew 0.533 ns against 0.595 at the slow corner) | met (worst slew 0.574 ns) |
 | outline and starting utilization | about 1.5:1, 53 %, die area at most 7,370,000 um2 | met: core 3,300.5 x 2,196.2 um (1.50:1) at 53.7 %, die 7,368,750 um2 | the base's outline (frozen) |
 | pin sides, macro orientation, channels, spare gates | AXI south, AHB-Lite and start/done west, none north or east, no rotated SRAM, 80 um channels, 40 spares a bank channel | met (498 pins south, 118 west) | pins and outline kept |
 | signal and grid layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; routing and antenna checks pass | met; routing and antenna checks pass |
 | static IR drop | <= 3 % per rail | met: 0.22 % at 141.9 mW | met: 0.22 % at 142.0 mW |
 | sustained block rate, 96-line strip | <= 9.0 cycles per block | 8.84 | 8.85 |
 | cells | 81,000 planned (first estimate about 33,000), at most 1.5 times | 91,375 synthesized; size check passes | 92,623 synthesized from the patched RTL |
-| ECO change | <= 200 cells added, resized or moved, no flop added | | 173 cells by sign-off's count, 182 with the antenna diodes (115 spares rewired, no base cell resized, no net over its limits after the change); no flop added |
+| ECO change | <= 200 cells added, resized or moved, no flop added | | 173 cells by sign-off's count, 177 with the antenna diodes (115 spares rewired, no base cell resized, no net over its limits after the change); no flop added |
 | scan shift through every chain (own check) | 8 chains on clk_core, 1 on clk_fabric | all 9 shift (20,707 scan flops) | all 9 shift |
 | no control output unknown after reset (own check) | none | none on the final netlist | none on the final netlist |
 | TopMetal2 spacing (own check) | TM2.bR | no TopMetal2 in the block | no TopMetal2 in the block |
@@ -40,14 +40,12 @@ Power at the workload is 141.9 mW on the ninth layout. In the fifth layout it wa
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, with a step that buffers nets left over their limits by the change, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, Liberty's slew, capacitance and fanout limits, the typical-corner clock slew, complete parasitics, SIGNOFF PASS for the base on the ninth layout from one whole clean `make signoff` (commit f2db151), SIGNOFF PASS for the ECO revision on the eighth layout, and the hand-off views of both revisions with the integration notes that describe them.
+Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, with a step that buffers nets left over their limits by the change, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, Liberty's slew, capacitance and fanout limits, the typical-corner clock slew, complete parasitics, SIGNOFF PASS for the base on the ninth layout from one whole clean `make signoff` (commit f2db151), SIGNOFF PASS for the ECO revision on the same layout (and before it on the eighth), release 1.1, and the hand-off views of both revisions with the integration notes that describe them.
 
 Open:
 
 - Clock insertion: 3.377 ns at the slow corner against 3.0 ns on the ninth layout (654 pins over), 3.348 ns on the eighth and seventh, 3.333 ns on the sixth, the best, with the pins over in the cache stores, the schedule's geometry units and the cache windows. Three tree designs have missed it (pending row clock_insertion_ns), so it stays a listed miss under the three-attempt rule, and the make target fails on it. The block is therefore not signed off against every target of the specification.
-- The ECO revision's sign-off on the ninth layout. Its layout was made (173 cells, loop +0.480 ns) and its views were checked, but its sign-off run had not ended when this README was written.
 - Detailed routing does not repeat exactly at a fixed thread count: the ninth run's stages matched the eighth's through global route, and its detailed route gave -0.695 ns against -0.621 ns, so the routed repair needed three passes and ended 0.12 ns lower.
-- A release: tag `v1.0` (fifth layout) is the last tagged release. A new one waits for the ninth run's ECO sign-off, so that both revisions ship from one run.
 - The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 
 The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst, runs/fourth_routed_layout.rst, runs/fifth_routed_layout.rst, runs/sixth_routed_layout.rst, runs/seventh_routed_layout.rst, runs/eighth_routed_layout.rst) list what failed before each round of changes.
