@@ -92,6 +92,7 @@ own-checks-eco:
 	$(MAKE) --no-print-directory reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory tm2-spacing GDS=$(ECO_FLOW_BUILD)/final.gds || failed="$$failed tm2-spacing"; \
 	$(MAKE) --no-print-directory eco-flops BASE_NETLIST=$(FLOW_BUILD)/final.v ECO_NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed eco-flops"; \
+	$(MAKE) --no-print-directory supply-grid SUPPLY_BASE=$(FLOW_BUILD)/final.odb SUPPLY_CHANGED=$(ECO_FLOW_BUILD)/final.odb || failed="$$failed supply-grid"; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
 
 # hand-off views of the base and of the ECO
@@ -103,7 +104,7 @@ ci:
 	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest wire-bridge-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-place
-	$(MAKE) signoff-early check-floorplan check-floorplan-selftest reset-x reset-x-selftest
+	$(MAKE) signoff-early check-floorplan check-floorplan-selftest supply-grid-selftest reset-x reset-x-selftest
 	$(MAKE) signoff-ci-eco
 	$(MAKE) bench BENCH_RUNS=test=collisions,ties
 	$(MAKE) signoff-early-eco

@@ -22,8 +22,24 @@ foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
 foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
   read_liberty -corner fast $lib
 }
+# The limit applies to the network latency from the clock port pin, as the
+# timing models carry it: the port at an ideal edge (no driving cell) and no
+# derate. The sdc's own figure, from the edge ahead of its driving cell and with
+# the late derate, is printed beside it.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+set file [open $::env(FLOW_SDC)]
+set constraints [read $file]
+close $file
+set ideal_sdc $reports/clock_tree_ideal.sdc
+set file [open $ideal_sdc w]
+foreach line [split $constraints \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $file $line
+  }
+}
+close $file
+read_sdc $ideal_sdc
+unset_timing_derate
 set_propagated_clock [all_clocks]
 set_corner_rc
 set_clock_rc $clock_wire_layers
@@ -88,35 +104,61 @@ proc tied_net {net} {
   }
   return 0
 }
-set sinks {}
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[tied_net [$iterm getNet]]} {
+      continue
+    }
+    set kind flop
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set kind sram
+    }
+    lappend sinks [list $pin [get_full_name $pin] $kind]
+  }
+  return $sinks
+}
+
+# network latency at every sink
+set latency {}
 set unreached {}
-set tied 0
-foreach pin [sta::all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[tied_net [$iterm getNet]]} {
-    incr tied
-    continue
-  }
-  set kind flop
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    set kind sram
-  }
+set tied [expr {[llength [sta::all_registers -clock_pins]] - [llength [clock_sinks]]}]
+foreach sink [clock_sinks] {
+  lassign $sink pin name kind
   set arrival [clock_arrival $pin slow]
   if {$arrival eq ""} {
     lappend unreached "$name $kind"
     continue
   }
-  lassign $arrival delay clock
-  lappend sinks [list $name $kind $clock $delay]
+  dict set latency $name $arrival
+}
+
+# the same sinks from the edge ahead of the driving cell, derated
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+set sinks {}
+foreach sink [clock_sinks] {
+  lassign $sink pin name kind
+  set arrival [clock_arrival $pin slow]
+  if {![dict exists $latency $name]} {
+    continue
+  }
+  if {$arrival eq ""} {
+    lappend unreached "$name $kind"
+    continue
+  }
+  lassign [dict get $latency $name] delay clock
+  lappend sinks [list $name $kind $clock $delay [lindex $arrival 0]]
 }
 
 # per-pin table
 set file [open $reports/clock_tree_pins.txt w]
-puts $file [format "%-64s %-5s %-11s %s" pin kind clock "insertion (ns)"]
+puts $file [format "%-64s %-5s %-11s %9s %9s" pin kind clock latency derated]
 foreach sink [lsort -real -decreasing -index 3 $sinks] {
-  lassign $sink name kind clock delay
-  puts $file [format "%-64s %-5s %-11s %.3f" $name $kind $clock $delay]
+  lassign $sink name kind clock delay derated
+  puts $file [format "%-64s %-5s %-11s %9.3f %9.3f" $name $kind $clock $delay $derated]
 }
 foreach name $unreached {
   puts $file [format "%-64s %-5s %-11s %s" {*}$name - unreached]
@@ -126,7 +168,8 @@ close $file
 # summary by clock and kind
 set lines {}
 lappend lines "slow corner, $parasitics, database $database"
-lappend lines [format "%-11s %-5s %6s %8s %8s %8s %8s  %s" clock kind pins min mean max skew latest]
+lappend lines "latency: from the clock port at an ideal edge, no derate; derated: from the edge ahead of the driving cell, 5 % late derate"
+lappend lines [format "%-11s %-5s %6s %8s %8s %8s %8s %9s  %s" clock kind pins min mean max skew "derated" latest]
 set over 0
 foreach clock [lsort -unique [lmap sink $sinks {lindex $sink 2}]] {
   foreach kind {flop sram} {
@@ -138,9 +181,10 @@ foreach clock [lsort -unique [lmap sink $sinks {lindex $sink 2}]] {
     set minimum [tcl::mathfunc::min {*}$delays]
     set maximum [tcl::mathfunc::max {*}$delays]
     set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set derated [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 4}]]
     set latest [lindex [lsort -real -decreasing -index 3 $group] 0 0]
-    lappend lines [format "%-11s %-5s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock $kind [llength $group] \
-      $minimum $mean $maximum [expr {$maximum - $minimum}] $latest]
+    lappend lines [format "%-11s %-5s %6d %8.3f %8.3f %8.3f %8.3f %9.3f  %s" $clock $kind [llength $group] \
+      $minimum $mean $maximum [expr {$maximum - $minimum}] $derated $latest]
     foreach delay $delays {
       if {$delay > $insertion_delay_limit} {
         incr over

@@ -12,10 +12,13 @@ synth = "$eco/1_synth.v"
 odb = "$eco/final.odb"
 gds = "$eco/final.gds"
 
-# floorplan, pins and clock tree stay as routed in the base
+# floorplan, macros, placement, pins and clock tree stay as routed in the base, and
+# so do the layers that carry only the power grid; the grid's shapes on the other
+# layers are compared by the project's own supply grid check
 [frozen]
 start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # change budget of the ECO
 [[goal]]

@@ -11,7 +11,7 @@ CHECKS_ICARUS := iverilog -g2012 -DFUNCTIONAL
 CHECKS_TIMEOUT := timeout 900
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: reset-x reset-x-selftest scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest wire-bridge-selftest
+.PHONY: supply-grid supply-grid-selftest reset-x reset-x-selftest scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest wire-bridge-selftest
 
 # Flops get a Q delay of 100 ps for netlist runs. With the kit's zero-delay models,
 # a flop behind a longer clock buffer chain otherwise samples the new Q of a flop
@@ -133,3 +133,22 @@ wire-bridge-selftest:
 	openroad -no_init -exit tests/wire_bridge_selftest.tcl > $(CHECKS_DIR)/wire_bridge_selftest.log 2>&1 || { cat $(CHECKS_DIR)/wire_bridge_selftest.log; exit 1; }
 	@grep -q "WIRE BRIDGE SELFTEST PASS" $(CHECKS_DIR)/wire_bridge_selftest.log || { cat $(CHECKS_DIR)/wire_bridge_selftest.log; exit 1; }
 	@grep "^ok\|PASS" $(CHECKS_DIR)/wire_bridge_selftest.log
+
+# supply nets' shapes of the ECO against the base, which the ECO must leave as built
+SUPPLY_GRID_DIR := $(CHECKS_DIR)/supply_grid
+SUPPLY_BASE ?= $(FLOW_BUILD)/final.odb
+SUPPLY_CHANGED ?= build/eco_flow/final.odb
+
+supply-grid:
+	openroad -python -no_init -exit scripts/check_supply_grid.py $(SUPPLY_BASE) $(SUPPLY_CHANGED)
+
+# the grid against itself must pass, and against a copy with one strap moved must fail
+supply-grid-selftest: $(FLOW_BUILD)/4_pdn.odb
+	@mkdir -p $(SUPPLY_GRID_DIR)
+	openroad -python -no_init -exit tests/supply_grid/shift_strap.py $< $(SUPPLY_GRID_DIR)/shifted_strap.odb
+	openroad -python -no_init -exit scripts/check_supply_grid.py $< $<
+	@if openroad -python -no_init -exit scripts/check_supply_grid.py $< $(SUPPLY_GRID_DIR)/shifted_strap.odb \
+	  > $(SUPPLY_GRID_DIR)/shifted_strap.log 2>&1; then \
+	  echo "the supply grid check passed a moved strap"; exit 1; fi
+	@grep -E '^(missing|added|SUPPLY-GRID)' $(SUPPLY_GRID_DIR)/shifted_strap.log
+	@echo "supply-grid failed on the moved strap, as expected"
