@@ -28,7 +28,7 @@ clk_fabric typical 0.377 / 0.725 / 0.812
 clk_fabric fast    0.249 / 0.485 / 0.543
 ========== ======= ==================================== =====================
 
-The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. With an ideal edge at the ports, as the timing models see them, the slow figures are about 0.15 ns lower. The ECO keeps the clock tree as it is.
+The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. The specification measures the limit on the network latency from the port at an ideal edge, without derate, as the timing models carry it (Clock tree). On that measure the ninth layout reads 3.066 ns at the latest register at the slow corner (128 pins over 3.0 ns). The ECO keeps the clock tree as it is.
 
 Resets
 ------

@@ -261,7 +261,11 @@ The inputs need up to 1.1 ns of hold at the slow corner (DIN at a clock slew of 
 Clock tree
 ----------
 
-clk_core enters at the middle of the south edge and is driven from a root at the centre of the core. The clock gates (clock_gate, sg13g2_slgcp_1) are placed near the root, one for each unit and each lane group, and the tree fans out below them. The SRAM clock pins hang on an earlier branch and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
+clk_core enters at the middle of the south edge, the point of the allowed edges nearest the farthest registers (about 3.85 mm to the north corners). The tree follows the data flow. Each unit's clock gate (clock_gate, sg13g2_slgcp_1) is placed at the centre of the registers that it clocks and is fed from the port by a trunk of its own, so that no register's clock runs past its unit to a common root and back. A unit whose registers spread wide gets a copy of its gate, with the same enable and test input, for each region of them: its loads are halved at the median register across the longer side until the width and height of each region add up to at most 1,600 um. This gives the compensator seven gates, the projector five and the pixel writer two. The registers behind no unit gate get one driver at their centre, fed the same way. A trunk is a chain of sg13g2_buf_16 every 600 um, and the trunks start at sg13g2_buf_16 port buffers beside the pin, at most eight trunks to a buffer. A trunk stage then takes about 0.22 ns at the slow corner, of which the buffer's own delay is most; 1,200 um stages took 0.45 to 0.65 ns.
+
+Below each gate a sg13g2_buf_16 heads a tree of at most eight loads to a buffer, split by place at the median, so that each load of the gate sits about the same number of levels below it. Two of the head buffer's eight places stay free for the lane gates and SRAM branches that join it later. A tree buffer drives at most 1,500 um of wire, counted as a star from it to its loads, and a group that would need more is split into fewer, deeper groups. The loads of these trees are the gates that synthesis inferred, each placed at the centre of its registers, and drivers (sg13g2_buf_2) of clusters of up to 24 registers without a gate of their own, which put those registers one gate-like stage below the head as well. Below each inferred gate and cluster driver the same kind of tree is built, behind one buffer at the centre of the registers. The tree builder builds only the fabric clock's trees: its binary trees put nine levels between the compensator's gate buffer and its inferred gates, and three levels below an inferred gate with as few as nine registers, which clocked the gate 0.8 ns ahead of its registers and made its enable the worst path at global route. A buffer or gate that would land on a macro is placed beside it, outside the channels between macros unless everything it drives lies in one channel.
+
+The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The SRAM clock pins hang on the head buffer of their gate ahead of its tree and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
 
 Synthesis gives a clock gate to each group of registers that share an enable. Each cache lookup's set index, tag entries, valid bits and run numbers keep a hold mux instead: the enables of the tag entries and run numbers end the lookup's longest cone (set index, tag compare, victim test, set decode), a gate's enable is due at the gate's clock, which is about 0.5 ns earlier than a leaf register's, and the gate adds 0.33 ns of setup. In the fifth sign-off run every setup miss ended at those gates. The 4,096 registers cost about 9,200 more cells than with gates.
 
@@ -269,9 +273,9 @@ Insertion delay must be at most 3.0 ns from the clock port to every flop and SRA
 
 The insertion delay is measured as the network latency from the clock port pin: the port at an ideal edge without a driving cell, no derate, at the slow corner on sign-off's maximum-RC extraction (capacitance scaled by 1.12). This is the latency that the hand-off timing models carry and that the chip balances, while the chip's own clock driver and its on-chip variation margin belong to the chip's timing. The clock tree check prints the figure from the edge ahead of the constraints' driving cell (sg13g2_buf_4) with the 5 % late derate beside it. On the ninth routed layout the two read 3.066 and 3.377 ns at the latest register.
 
-The tree builder keeps its buffers out of the channels between macros. A clock cell (buffer, gate or gate copy) whose loads all lie in one channel is therefore moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
+A clock cell below the trunks (buffer, gate or gate copy) whose loads all lie in one channel is moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
 
-The tree builder also shares a tree's registers among its leaf buffers without regard to the macros. A register in a channel whose leaf stands outside it therefore moves to a sibling leaf (a leaf on the same parent net) inside the channel, if that leaf drives fewer than 8 registers, the farthest register first. On the seventh layout three hole filler registers in the line buffers' channel read 176 ps of clock slew at the typical corner, against 150 ps, from a leaf 190 um south of the channel.
+A tree shares its registers among its leaf buffers without regard to the macros. A register in a channel whose leaf stands outside it therefore moves to a sibling leaf (a leaf on the same parent net) inside the channel, if that leaf drives fewer than 8 registers, the farthest register first. On the seventh layout three hole filler registers in the line buffers' channel read 176 ps of clock slew at the typical corner, against 150 ps, from a leaf 190 um south of the channel.
 
 Scan
 ----

@@ -4,7 +4,6 @@ set thread_count 8
 # clock tree
 set insertion_delay_limit 3.0
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gate_spacing 20.0
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_16}
 set clock_cluster_size 8
@@ -15,6 +14,16 @@ set clock_max_fanout 8
 set clock_wire_layers {Metal4 Metal5}
 set channel_gap_limit 150.0
 
+# a unit gate is copied for each region of its loads whose width and height
+# together exceed this
+set gate_region_span 1600.0
+set clock_cell_macro_clearance 10.0
+set clock_tree_fanout 7
+set head_reserve 2
+
+# wire that one tree buffer drives at most, as a star from it to its loads
+set clock_net_length 1500.0
+
 # inferred gates are cloned until the registers of each copy span at most this
 set gate_clone_span 600.0
 
@@ -23,12 +32,11 @@ set register_cluster_driver sg13g2_buf_2
 set register_cluster_pitch 100.0
 set register_cluster_size 24
 
-# the tool builds no tree on a net whose driver is one of its own buffers, so the
-# driver of the ungated registers is a master outside that list
-set clock_branch_driver sg13g2_buf_8
+# drivers at the head of each branch, below its trunk
+set clock_branch_driver sg13g2_buf_16
 
 # branch balancing
-set clock_pad_buffer sg13g2_buf_8
+set clock_pad_buffer sg13g2_buf_16
 set clock_pad_delay 0.10
 set balance_tolerance 0.05
 set insertion_margin 0.10
@@ -44,6 +52,7 @@ set port_delay_steps 4
 # sram branches
 set sram_branch_buffer sg13g2_buf_16
 set sram_branch_distance 600.0
+set sram_pin_reach 5.0
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set sram_lead_min 0.30
 set sram_lead_max 0.50

@@ -72,26 +72,24 @@ proc clock_arrival {pin corner} {
 }
 
 # buffers every step from one point to the first of the given loads, built from
-# the loads back so that the first buffer made drives them
+# the loads back so that the first buffer made drives them; gives the buffer at
+# the start
 proc repeat_to {loads from_x from_y cell step name} {
   set tail [sta::sta_to_db_pin [lindex $loads 0]]
   lassign [location_of $tail] to_x to_y
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set count [expr {max(1, int(ceil($distance / $step)))}]
-  set last ""
   for {set index $count} {$index >= 1} {incr index -1} {
     set fraction [expr {($index - 0.5) / $count}]
     set x [expr {$from_x + $fraction * ($to_x - $from_x)}]
     set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
-    insert_buffer -load_pins $loads -buffer_cell $cell -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    insert_buffer -load_pins $loads -buffer_cell $cell -location [off_macros [list $x $y]] -buffer_name $name \
+      -net_name ${name}_net
     set buffer [[[$tail getNet] getFirstOutput] getInst]
-    if {$last eq ""} {
-      set last $buffer
-    }
     set tail [$buffer findITerm A]
     set loads [get_pins [$buffer getName]/A]
   }
-  return $last
+  return $buffer
 }
 
 proc is_gate {inst} {
@@ -115,25 +113,246 @@ proc arrival_range {pins} {
   return [list [expr {$sum / [llength $pins]}] $latest]
 }
 
-# unit and lane gates of the rtl in a row at the core centre; the gates that
-# synthesis inferred stay beside their registers
-set gates {}
+proc spread_of {entries} {
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc mean_point {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A point on a macro moves to the nearest point beside it, outside its halo, and
+# outside the channels between macros where it can. A cell that serves more than
+# one channel then stands at their mouths, and one that serves a single channel
+# is moved into it once the tree is built.
+set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && [string match *u_cell [$inst getName]]} {
-    lappend gates [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
   }
 }
-set gates [lmap name [lsort $gates] {$block findInst $name}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set x [expr {$centre_x - ([llength $gates] - 1) * $clock_gate_spacing / 2.0}]
-foreach gate $gates {
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($centre_y + $row_height) * $dbu)}]
-  $gate setPlacementStatus PLACED
-  set x [expr {$x + $clock_gate_spacing}]
+
+# channels between facing macros, which open only at their ends
+set channels {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
 }
-detailed_placement
+foreach lower $macros {
+  foreach upper $macros {
+    set x0 [expr {max([$lower xMin], [$upper xMin])}]
+    set x1 [expr {min([$lower xMax], [$upper xMax])}]
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {$x1 > $x0 && $gap > 0 && $gap <= round($channel_gap_limit * $dbu)} {
+      lappend channels [list $x0 [$lower yMax] $x1 [$upper yMin]]
+    }
+  }
+}
+
+proc channel_at {x y {margin 0.0}} {
+  set index 0
+  foreach channel $::channels {
+    lassign [lmap value $channel {expr {$value / double($::dbu)}}] x0 y0 x1 y1
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set margin $::clock_cell_macro_clearance
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc off_macros {point {loads {}}} {
+  lassign $point x y
+  set core $::core
+  set x [expr {min(max($x, [$core xMin] / double($::dbu)), [$core xMax] / double($::dbu))}]
+  set y [expr {min(max($y, [$core yMin] / double($::dbu)), [$core yMax] / double($::dbu))}]
+  set box [on_macro $x $y]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set margin $::clock_cell_macro_clearance
+  set margin [expr {$margin + 1.0}]
+  set moves {}
+  foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+      [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+    lassign $candidate to_x to_y
+    if {$to_x < [$core xMin] / double($::dbu) || $to_x > [$core xMax] / double($::dbu) ||
+        $to_y < [$core yMin] / double($::dbu) || $to_y > [$core yMax] / double($::dbu)} {
+      continue
+    }
+    set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    if {[on_macro $to_x $to_y] ne ""} {
+      set distance [expr {$distance + 1e6}]
+    } elseif {[set channel [channel_at $to_x $to_y]] >= 0} {
+      foreach load $loads {
+        if {[channel_at {*}[lrange $load 0 1]] != $channel} {
+          set distance [expr {$distance + 1e5}]
+          break
+        }
+      }
+      if {![llength $loads]} {
+        set distance [expr {$distance + 1e5}]
+      }
+    }
+    lappend moves [list $distance $to_x $to_y]
+  }
+  return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+}
+
+# a cell at the centre of the points that it serves
+proc place_at {inst points} {
+  lassign [off_macros [mean_point $points] $points] x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# registers behind a clock output, through the gates that synthesis inferred
+proc register_points {output} {
+  set points {}
+  foreach iterm [loads_of $output] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend points {*}[register_points [$inst findITerm GCLK]]
+    } else {
+      lappend points [location_of $iterm]
+    }
+  }
+  return $points
+}
+
+# every inferred gate at the centre of its registers, where its own tree starts,
+# ahead of the trees above it
+proc centre_inferred_gates {} {
+  foreach inst [$::block getInsts] {
+    if {[is_gate $inst] && ![string match *u_cell* [$inst getName]]} {
+      set points [register_points [$inst findITerm GCLK]]
+      if {[llength $points]} {
+        place_at $inst $points
+      }
+    }
+  }
+}
+centre_inferred_gates
+
+# unit gates of the rtl on clk_core, and the lane gates behind the compensator's
+set gate_names {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [string match *u_cell* [$inst getName]]} {
+    lappend gate_names [$inst getName]
+  }
+}
+set gates [lmap name [lsort $gate_names] {$block findInst $name}]
+set clock_port_net [$block findNet clk_core]
+set unit_gates {}
 foreach gate $gates {
-  $gate setPlacementStatus FIRM
+  if {[[$gate findITerm CLK] getNet] eq $clock_port_net} {
+    lappend unit_gates $gate
+  } else {
+    place_at $gate [register_points [$gate findITerm GCLK]]
+  }
+}
+
+# A unit whose loads spread wide gets a copy of its gate, with the same enable
+# and test input, for each region of them, so that no register's clock runs past
+# its region and back. The loads are halved at the median register across the
+# longer side until each region spans at most the set width and height together.
+proc clone_gate {gate suffix} {
+  set clone [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_$suffix]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm GCLK] connect [odb::dbNet_create $::block [$gate getName]_${suffix}_clock]
+  return $clone
+}
+
+proc split_region {entries} {
+  lassign [spread_of $entries] width height
+  if {$width + $height <= $::gate_region_span || [llength $entries] < 2} {
+    return [list $entries]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set total [tcl::mathop::+ {*}[lmap entry $sorted {lindex $entry 3}]]
+  set sum 0
+  set cut 1
+  foreach entry [lrange $sorted 0 end-1] {
+    incr sum [lindex $entry 3]
+    if {2 * $sum >= $total} {
+      break
+    }
+    incr cut
+  }
+  set cut [expr {min($cut, [llength $sorted] - 1)}]
+  return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]]] [split_region [lrange $sorted $cut end]]]
+}
+
+set gate_copies {}
+foreach gate $unit_gates {
+  set entries {}
+  foreach iterm [loads_of [$gate findITerm GCLK]] {
+    set inst [$iterm getInst]
+    set weight 1
+    if {[is_gate $inst]} {
+      set weight [llength [register_points [$inst findITerm GCLK]]]
+    }
+    lappend entries [concat [location_of $iterm] [list $iterm $weight]]
+  }
+  set regions [split_region $entries]
+  set index 0
+  foreach region [lrange $regions 1 end] {
+    incr index
+    set clone [clone_gate $gate copy$index]
+    set net [[$clone findITerm GCLK] getNet]
+    foreach entry $region {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend gate_copies $clone
+  }
+}
+lappend gates {*}$gate_copies
+lappend unit_gates {*}$gate_copies
+global_connect
+puts "unit gate copies for regions: [llength $gate_copies]"
+
+# every unit gate and copy at the centre of its registers, lane gates counted at
+# their own place
+proc load_points {output} {
+  set points {}
+  foreach iterm [loads_of $output] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst] && ![string match *u_cell* [$inst getName]]} {
+      lappend points {*}[register_points [$inst findITerm GCLK]]
+    } else {
+      lappend points [location_of $iterm]
+    }
+  }
+  return $points
+}
+foreach gate $unit_gates {
+  place_at $gate [load_points [$gate findITerm GCLK]]
 }
 
 # the sram clock pins leave the tree and get their own branches after it
@@ -156,30 +375,52 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins detached from [dict size $sram_pins] macros"
 
-# root buffer at the core centre, fed from the port through repeaters
-insert_buffer -net clk_core -buffer_cell $clock_root_buffer -location [list $centre_x $centre_y] \
-  -buffer_name clock_root -net_name clock_root_net
-set root [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
-lassign [location_of [lindex [[$block findNet clk_core] getITerms] 0]] root_x root_y
-set port_box [[$block findBTerm clk_core] getBBox]
-repeat_to [get_pins [$root getName]/A] [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
-  [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}] $clock_root_buffer $clock_repeater_distance clock_port
-
-# the root drives the unit gates and one driver for everything behind no rtl gate
+# one driver, at their centre, for the registers that are behind no unit gate
 set ungated {}
-foreach iterm [loads_of [$root findITerm X]] {
-  if {[$iterm getInst] ni $gates} {
+set ungated_points {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm getInst] ni $unit_gates} {
     lappend ungated [pin_of $iterm]
+    lappend ungated_points [location_of $iterm]
   }
 }
-insert_buffer -load_pins $ungated -buffer_cell $clock_branch_driver -location [list $root_x $root_y] \
+lassign [off_macros [mean_point $ungated_points] $ungated_points] ungated_x ungated_y
+insert_buffer -load_pins $ungated -buffer_cell $clock_branch_driver -location [list $ungated_x $ungated_y] \
   -buffer_name clock_ungated -net_name clock_ungated_net
 set ungated_net [[sta::sta_to_db_pin [lindex $ungated 0]] getNet]
 set ungated_driver [[$ungated_net getFirstOutput] getInst]
-set tree_nets [list [$ungated_net getName]]
+set ungated_location [$ungated_driver getLocation]
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
+# Each unit gate, copy and the ungated driver is fed from the port by a repeated
+# trunk of its own. The trunks start at buffers beside the port, eight at most to
+# a buffer, taken from west to east.
+set port_box [[$block findBTerm clk_core] getBBox]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+set heads [concat [lmap gate $unit_gates {$gate findITerm CLK}] [list [$ungated_driver findITerm A]]]
+set heads [lsort -real -index 0 [lmap iterm $heads {list [lindex [location_of $iterm] 0] $iterm}]]
+set trunk_ends {}
+foreach entry $heads {
+  set head [lindex $entry 1]
+  set last [repeat_to [list [pin_of $head]] $port_x $port_y $clock_root_buffer $clock_repeater_distance clock_trunk]
+  lappend trunk_ends [pin_of [$last findITerm A]]
+}
+set count [expr {int(ceil([llength $trunk_ends] / double($clock_tree_fanout)))}]
+set size [expr {int(ceil([llength $trunk_ends] / double($count)))}]
+for {set first 0} {$first < [llength $trunk_ends]} {incr first $size} {
+  insert_buffer -load_pins [lrange $trunk_ends $first [expr {$first + $size - 1}]] -buffer_cell $clock_root_buffer \
+    -location [list $port_x [expr {$port_y + $row_height}]] -buffer_name clock_port -net_name clock_port_net
+}
+puts "clock trunks [llength $trunk_ends] from $count port buffers"
 
 # each rtl gate drives one buffer beside it, which heads its tree. The lane gates
 # leave the compensator's tree and hang on that buffer after it is built.
+set tree_nets [list [$ungated_net getName]]
 set lane_gates {}
 foreach gate $gates {
   set driver [$gate findITerm GCLK]
@@ -201,13 +442,6 @@ lappend tree_nets clk_fabric
 # an inferred gate whose registers spread far gets a clone for each part of
 # them, split at the median of the longer side, because its one deep tree made
 # those registers the latest of the design
-proc spread_of {entries} {
-  set xs [lmap entry $entries {lindex $entry 0}]
-  set ys [lmap entry $entries {lindex $entry 1}]
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
 proc split_sinks {entries} {
   lassign [spread_of $entries] width height
   if {$width + $height <= $::gate_clone_span || [llength $entries] <= $::clock_cluster_size} {
@@ -253,6 +487,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+centre_inferred_gates
 puts "inferred gate clones $clones"
 
 # registers on a tree net without a gate of their own get a weak driver for every
@@ -290,17 +525,131 @@ proc cluster_registers {net} {
   return $nets
 }
 
-# trees on every net below the root: rtl gate buffers, the ungated driver, the
-# fabric clock, each inferred gate and each register cluster
+# register clusters on every net below the trunks: rtl gate buffers, the ungated
+# driver and the fabric clock
+set head_nets [lrange $tree_nets 0 end-1]
 foreach net_name [lrange $tree_nets 0 end] {
   lappend tree_nets {*}[cluster_registers [$block findNet $net_name]]
+}
+
+# The tool builds binary trees, which put nine buffer levels between the
+# compensator's gate buffer and its inferred gates. The nets that head a branch
+# get a tree of seven loads to a buffer instead, split by place, so that every
+# load of such a net sits the same number of levels below it. The eighth place
+# is kept for an antenna diode, and two more on a head net for the lane gates
+# and sram branches that join it later.
+proc split_groups {entries count} {
+  if {$count <= 1} {
+    return [list $entries]
+  }
+  lassign [spread_of $entries] width height
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round([llength $sorted] * $first_count / double($count)))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+# the clock port upstream of a net
+proc branch_clock {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set input [expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# wire from a driver to each point, as a star
+proc star_length {from points} {
+  lassign $from x y
+  return [tcl::mathop::+ 0.0 {*}[lmap point $points {expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}}]]
+}
+
+proc fanout_tree {output width} {
+  set entries [lmap iterm [loads_of $output] {concat [location_of $iterm] [list $iterm]}]
+  set from [location_of $output]
+  if {[llength $entries] <= $width && [star_length $from $entries] <= $::clock_net_length} {
+    return 0
+  }
+  set capacity $::clock_tree_fanout
+  while {$width * $capacity < [llength $entries]} {
+    set capacity [expr {$capacity * $::clock_tree_fanout}]
+  }
+  set count [expr {min($width, max(2, int(ceil([llength $entries] / double($capacity)))))}]
+
+  # Loads in different channels between macros are grouped by channel first, so
+  # that each group's buffer can stand in its channel. Otherwise fewer, deeper
+  # groups are made while the wires to their centres are too long to drive.
+  set channel_groups {}
+  foreach entry $entries {
+    dict lappend channel_groups [channel_at {*}[lrange $entry 0 1]] $entry
+  }
+  if {[dict size $channel_groups] > 1 && [dict size $channel_groups] <= $width} {
+    set groups [dict values $channel_groups]
+  } else {
+    set groups [split_groups $entries $count]
+    while {$count > 2 && [star_length $from [lmap group $groups {mean_point $group}]] > $::clock_net_length} {
+      incr count -1
+      set groups [split_groups $entries $count]
+    }
+  }
+  set made 0
+  foreach group $groups {
+    if {[llength $group] == 1} {
+      continue
+    }
+    lassign [off_macros [mean_point $group] $group] x y
+    insert_buffer -load_pins [lmap entry $group {pin_of [lindex $entry 2]}] -buffer_cell $::clock_root_buffer \
+      -location [list $x $y] -buffer_name clock_fanout -net_name clock_fanout_net
+    set buffer [[[[lindex $group 0 2] getNet] getFirstOutput] getInst]
+    incr made
+    incr made [fanout_tree [$buffer findITerm X] $::clock_tree_fanout]
+  }
+  return $made
+}
+
+set fanout_buffers 0
+foreach net_name $head_nets {
+  set net [$block findNet $net_name]
+  incr fanout_buffers [fanout_tree [$net getFirstOutput] [expr {$clock_tree_fanout - $head_reserve}]]
+}
+puts "branch head trees: $fanout_buffers buffers on [llength $head_nets] nets"
+
+# The same trees below each inferred gate and register cluster driver on clk_core,
+# behind one buffer at the centre of their registers, since the weak gate can't
+# drive more. The tool's binary trees there had three levels for as few as nine
+# registers, which put an inferred gate's clock 0.8 ns ahead of its registers'
+# and made its enable the worst path at global route.
+set fabric_nets {}
+foreach net_name [lrange $tree_nets [llength $head_nets] end] {
+  set net [$block findNet $net_name]
+  if {$net_name eq "clk_fabric" || [branch_clock $net] eq "clk_fabric"} {
+    lappend fabric_nets $net_name
+  } else {
+    incr fanout_buffers [fanout_tree [$net getFirstOutput] 1]
+  }
 }
 foreach inst [$block getInsts] {
   if {[is_gate $inst] && $inst ni $gates} {
     set net [[$inst findITerm GCLK] getNet]
-    lappend tree_nets [$net getName]
+    if {[branch_clock $net] eq "clk_fabric"} {
+      lappend fabric_nets [$net getName]
+    } else {
+      incr fanout_buffers [fanout_tree [$inst findITerm GCLK] 1]
+    }
   }
 }
+puts "clk_core trees: $fanout_buffers buffers"
+
+# the tool's trees on the fabric clock
+set tree_nets $fabric_nets
 puts "clock tree nets [llength $tree_nets]"
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -309,33 +658,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -b
 set_propagated_clock [all_clocks]
 
 # the tool moves the driver of each tree towards its sinks, so the gate buffers
-# and the ungated driver go back beside the root
+# and the ungated driver go back to where their trunks end
 foreach gate $gates {
   set buffer [[lindex [loads_of [$gate findITerm GCLK]] 0] getInst]
   $buffer setLocation {*}[$gate getLocation]
   $buffer setPlacementStatus PLACED
 }
-$ungated_driver setLocation {*}[$root getLocation]
+$ungated_driver setLocation {*}$ungated_location
 $ungated_driver setPlacementStatus PLACED
-
-# channels between facing macros, which open only at their ends
-set channels {}
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-foreach lower $macros {
-  foreach upper $macros {
-    set x0 [expr {max([$lower xMin], [$upper xMin])}]
-    set x1 [expr {min([$lower xMax], [$upper xMax])}]
-    set gap [expr {[$upper yMin] - [$lower yMax]}]
-    if {$x1 > $x0 && $gap > 0 && $gap <= round($channel_gap_limit * $dbu)} {
-      lappend channels [list $x0 [$lower yMax] $x1 [$upper yMin]]
-    }
-  }
-}
 
 # cells of the clock network, found from the clock ports
 set clock_masters [concat $clock_buffers $clock_gate_cell $register_cluster_driver $clock_branch_driver \
@@ -366,10 +696,23 @@ while {[llength $frontier]} {
 # buffer to registers in a channel ran round the end of the macros at four times
 # its length. A clock cell whose loads all lie in one channel goes to their
 # centre inside it, from the leaves up, so that a gate follows its moved buffer.
+# The trunks and the unit gates at their ends stay where they were placed.
+set trunk_cells {}
+foreach inst [concat $unit_gates [list $ungated_driver]] {
+  dict set trunk_cells [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk* [$inst getName]] || [string match clock_port* [$inst getName]]} {
+    dict set trunk_cells [$inst getName] 1
+  }
+}
 set moved_into_channels 0
 for {set pass 0} {$pass < 10} {incr pass} {
   set moved 0
   dict for {name output} $clock_cells {
+    if {[dict exists $trunk_cells $name]} {
+      continue
+    }
     set inst [$block findInst $name]
     set points [lmap iterm [loads_of $output] {location_of $iterm}]
     if {![llength $points]} {
@@ -391,8 +734,8 @@ for {set pass 0} {$pass < 10} {incr pass} {
       }
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       incr moved
       break
     }
@@ -460,7 +803,7 @@ dict for {parent outputs} $leaf_groups {
     lassign $stray reach iterm output channel
     set target ""
     foreach other $outputs {
-      if {$other ne $output && [channel_of $other] == $channel && [llength [loads_of $other]] < $clock_max_fanout} {
+      if {$other ne $output && [channel_of $other] == $channel && [llength [loads_of $other]] < $clock_tree_fanout} {
         set target $other
         break
       }
@@ -490,7 +833,9 @@ dict for {name lanes} $lane_gates {
 }
 
 # sram branches leave the gate buffers ahead of the trees, one trunk for the
-# macros on each side of the core and one buffer for each macro
+# macros whose clock pins face one channel and one buffer for each macro. With
+# one trunk for a whole bank column, its last buffer drove pins 540 um apart at
+# 0.43 ns of slew, and the banks led their capture registers by 0.04 to 0.17 ns.
 set groups {}
 dict for {name pins} $sram_pins {
   set inst [$block findInst $name]
@@ -499,9 +844,12 @@ dict for {name pins} $sram_pins {
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
-  set box [$inst getBBox]
-  set side [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $centre_x ? "west" : "east"}]
-  dict lappend groups [list [$net getName] $side] $name
+  set channel [channel_at {*}[location_of [$inst findITerm [lindex $pins 0 0]]] $sram_pin_reach]
+  if {$channel < 0} {
+    set box [$inst getBBox]
+    set channel [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $centre_x ? "west" : "east"}]
+  }
+  dict lappend groups [list [$net getName] $channel] $name
 }
 set branch_ends {}
 dict for {group names} $groups {
@@ -610,7 +958,7 @@ dict for {branch pins} $branches {
     set heads {}
     set net [gate_buffer_net [$block findInst $branch]]
     foreach iterm [loads_of [$net getFirstOutput]] {
-      if {![string match sram_* [[$iterm getInst] getName]] && ![is_gate [$iterm getInst]]} {
+      if {![string match sram_* [[$iterm getInst] getName]] && ![string match *u_cell* [[$iterm getInst] getName]]} {
         lappend heads $iterm
       }
     }
@@ -661,7 +1009,7 @@ proc capture_clock_pins {inst} {
         }
       }
     }
-    set nets [lsort -unique $next]
+    set nets [lmap name [lsort -unique [lmap net $next {$net getName}]] {[ord::get_db_block] findNet $name}]
   }
   set pins {}
   foreach name [lsort -unique $registers] {
@@ -752,10 +1100,13 @@ foreach pin $port_pins {
   }
   set inst [$iterm getInst]
   if {[[$inst getMaster] isSequential] && ![is_gate $inst] && [$inst findITerm CLK] ne "NULL"} {
-    lappend port_registers $inst
+    lappend port_registers [$inst getName]
   }
 }
-set port_clock_pins [lmap inst [lsort -unique $port_registers] {pin_of [$inst findITerm CLK]}]
+
+# sorted by name: a list of database objects sorts by their addresses, which
+# changed the order, and so the names, of the delay cells from run to run
+set port_clock_pins [lmap name [lsort -unique $port_registers] {pin_of [[$block findInst $name] findITerm CLK]}]
 
 # The port budgets count from the mean clock arrival of these registers, so an
 # early one gets delay cells at its clock pin until it is within the margin.

@@ -1,0 +1,34 @@
+Clock tree from the data flow
+=============================
+
+The ninth layout's tree, like every tree before it, had one topology: all unit and lane gates in a row beside a root buffer at the core centre, 1.3 mm north of the clock port, with the tree builder's binary trees below them. Its latest registers were cache store and window registers in the south corners, whose clock ran north to the root and back south through eight levels of buf_16. On the measure that the specification now states (network latency from the port at an ideal edge, no derate, slow corner) the ninth layout read 2.850 ns at the tree stage and 3.066 ns routed, with 128 flop clock pins over 3.0 ns (3.143 and 3.377 ns from the edge ahead of the driving cell with the 5 % derate).
+
+Trials
+------
+
+Each trial below rebuilt the tree on the ninth layout's placement, which every build of the frozen sources repeats byte for byte. Figures are the clock tree check's on the tree stage's database (placement estimates with sign-off's capacitance scale), in ns; setup is the tree stage's own figure after its repair, at the slow corner.
+
+=================================================================== ===== ===== ===== ============ =========
+tree                                                                min   mean  max   latest       setup
+=================================================================== ===== ===== ===== ============ =========
+ninth layout (central root)                                         1.942 2.473 2.850 compensator  -0.011
+unit gates at their registers, west and east copies, own trunks     1.970 2.537 2.949 projector    +0.004
+the same, trunk stages of 1,200 um instead of 600                   1.940 2.530 2.885 projector    +0.005
+own trees of eight below the gates instead of the tool's            1.808 2.385 2.984 projector    -0.024
+gate copies for regions of at most 1,600 um (routed as trial r1)    1.879 2.423 2.754 projector    -0.016
+own trees below inferred gates and clusters as well                 1.846 2.430 2.756 projector    -0.014
+a tree buffer drives at most 1,500 um of wire                       1.759 2.410 2.836 projector    -0.030
+buffers kept out of macro channels                                  1.751 2.407 3.150 projector    -0.030
+loads in different channels grouped by channel first                1.751 2.396 2.643 compensator  -0.055
+=================================================================== ===== ===== ===== ============ =========
+
+With west and east copies alone the compensator's halves still had the tool's binary trees, nine buffer levels deep between the gate buffer and the inferred gates (1.08 ns), and its mean was no lower than with the central root. Trunk stages of 1,200 um were slower than two of 600 um: a sg13g2_buf_16 takes about 0.19 ns at the slow corner even lightly loaded, and a 1,200 um stage took 0.45 to 0.65 ns once the slew at the end of its wire was counted, against 0.22 ns for 600 um.
+
+Trees of eight loads to a buffer cut the compensator's depth, but the tool then moved each inferred gate to the centre of its registers after the tree above it had been built, so the gates were first placed there by the flow. A projector copy whose centre fell on a bank macro was put beside it in the 20 um gap between two bank pairs, where the placer could not legalize it, and it was moved 240 um away; the search for a free point now treats the edge of a macro's clearance as taken. The same trees below the inferred gates delay each gate's clock less behind its registers' (one level fewer than the tool's), which the enable paths need.
+
+The bank columns' channels open only towards the core centre. With no wire limit a head buffer drove 0.64 pF of wire and its loads saw 0.47 ns of slew; with a limit but no regard to channels, a buffer that served two channels of a column stood in one of them and its wire to the other ran out and round the macros, and when kept out of the channels the tree became a chain of two-way splits at the column's mouth. Grouping a net's loads by channel before splitting by place puts one buffer in each channel, and left the compensator's copies as the latest branches.
+
+Routed trials
+-------------
+
+The tree with gate copies for regions (fifth row) was routed through the whole flow as trial r1. Its routed layout read 2.811 ns at the latest register (u_ref_port.skid_data[1][69]), 3.084 ns derated, with no pin over 3.0 ns: the routed figure was 0.06 ns above the tree stage, against 0.22 ns on the ninth layout. Setup read -0.264 ns after the repair at global route and -0.930 ns after detailed routing, and one pass of the routed repair ended at setup +0.209 ns and hold +0.086 / +0.023 ns at the slow and fast corners, with no pin over its slew or capacitance limit. The clock tree check still failed it: three tree buffers drove nine pins, the ninth an antenna diode that the router's repair had added on a long tree net. The trees now give a buffer at most seven loads, keeping the eighth place for a diode.
