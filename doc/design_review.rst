@@ -1,7 +1,7 @@
 Quiraing-ECU design review
 ==========================
 
-The architecture was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clocking and power, and the design's own hazards. Every finding below was shown with a failing case, and the fix is part of the specification or the interface specification. A second review added the cases S1 to S5.
+The architecture was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, budgets across boundaries and corners, clocking and power, and the design's own hazards. Every finding below was shown with a failing case, and the fix is part of the specification or the interface specification. A second review added the cases S1 to S5. The clock tree rooted by the data flow (specification, Clock tree) was checked the same way against the ninth layout and its own trials, which gave the cases C1 to C4.
 
 Findings
 --------
@@ -95,6 +95,26 @@ Findings
      - serious
      - Band slots in the loop's cycle table. One grant gives the filler port B at edge 0 and port A at edge 2, and the projector leaves that slot empty.
      - the projector's loop test, workload run, collisions run
+   * - C1
+     - With one root at the core centre, 1.3 mm north of the port, the clock of the cache store registers in the south corners ran north to the root and 4.1 to 5.8 mm back south through eight levels of the tool's binary tree: 3.066 ns of network latency on the ninth layout (128 pins over 3.0 ns).
+     - serious
+     - Unit gates at the centre of their registers, each fed from the port by its own trunk, gate copies for each region of at most 1,600 um, and trees of seven loads to a buffer below the gates.
+     - clock tree check at the tree stage (2.635 ns, runs, Clock tree from the data flow), on trial r3's routed layout and in the release run
+   * - C2
+     - A projector gate copy whose registers' centre lay on a bank macro was put in the 20 um gap between two bank pairs, where it could not be legalized, and was moved 240 um.
+     - minor
+     - The edge of a macro's clearance counts as taken when a free point is sought, and a cell that serves more than one macro channel stands outside them.
+     - the tree stage's trials (runs, Clock tree from the data flow)
+   * - C3
+     - One SRAM trunk for a whole bank column ended in a buffer that drove clock pins 540 um apart at 0.43 ns of slew, and the banks led their capture registers by 0.04 to 0.17 ns against the 0.3 to 0.5 ns that DOUT capture and DIN hold count on.
+     - serious
+     - One trunk for the macros whose clock pins face one channel.
+     - the tree stage's report of each SRAM's lead (0.31 to 0.41 ns for the banks)
+   * - C4
+     - On long tree nets the antenna repair added a diode as a ninth pin to three buffers that drove eight loads, over the kit's fanout limit of 8 (trial r1).
+     - minor
+     - The project's trees give a buffer at most seven loads.
+     - clock tree check on trial r3's routed layout and in the release run
 
 The covering runs are the testbench runs, the model's checks (make model-check), the cache replay (make model-replay), the floorplan check in CI and the flow runs named above. All of them pass on the current design except the items marked as not run, which need the clock tree, routing or the ECO.
 

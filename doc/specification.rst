@@ -265,7 +265,25 @@ clk_core enters at the middle of the south edge, the point of the allowed edges 
 
 Below each gate a sg13g2_buf_16 heads a tree of at most eight loads to a buffer, split by place at the median, so that each load of the gate sits about the same number of levels below it. Two of the head buffer's eight places stay free for the lane gates and SRAM branches that join it later. A tree buffer drives at most 1,500 um of wire, counted as a star from it to its loads, and a group that would need more is split into fewer, deeper groups. The loads of these trees are the gates that synthesis inferred, each placed at the centre of its registers, and drivers (sg13g2_buf_2) of clusters of up to 24 registers without a gate of their own, which put those registers one gate-like stage below the head as well. Below each inferred gate and cluster driver the same kind of tree is built, behind one buffer at the centre of the registers. The tree builder builds only the fabric clock's trees: its binary trees put nine levels between the compensator's gate buffer and its inferred gates, and three levels below an inferred gate with as few as nine registers, which clocked the gate 0.8 ns ahead of its registers and made its enable the worst path at global route. A buffer or gate that would land on a macro is placed beside it, outside the channels between macros unless everything it drives lies in one channel.
 
-The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The SRAM clock pins hang on the head buffer of their gate ahead of its tree and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
+The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The latest register therefore sits on a padded branch near the port rather than in a far corner. Its latency on the detailed route of trial r3 (runs, Clock tree from the data flow) was, by stage, at the slow corner on extracted parasitics:
+
+=================================== ======================================== ==========
+stage                               cells                                    ns
+=================================== ======================================== ==========
+port buffer                         sg13g2_buf_16                            0.12
+trunk                               one sg13g2_buf_16                        0.16
+unit gate copy                      sg13g2_slgcp_1                           0.22
+head buffer                         sg13g2_buf_16                            0.16
+balance pads                        nine sg13g2_buf_16                       0.93
+head tree                           two levels of sg13g2_buf_16              0.37
+inferred gate                       sg13g2_slgcp_1                           0.22
+inferred gate's tree                three levels of sg13g2_buf_16            0.46
+total                                                                        2.63
+=================================== ======================================== ==========
+
+The two gates of the bank columns, whose registers lie in the channels 3.3 to 3.8 mm from the port, have six trunk stages (1.3 ns) and no pads.
+
+The SRAM clock pins hang on the head buffer of their gate ahead of its tree and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
 
 Synthesis gives a clock gate to each group of registers that share an enable. Each cache lookup's set index, tag entries, valid bits and run numbers keep a hold mux instead: the enables of the tag entries and run numbers end the lookup's longest cone (set index, tag compare, victim test, set decode), a gate's enable is due at the gate's clock, which is about 0.5 ns earlier than a leaf register's, and the gate adds 0.33 ns of setup. In the fifth sign-off run every setup miss ended at those gates. The 4,096 registers cost about 9,200 more cells than with gates.
 

@@ -167,10 +167,14 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $routed_setup_margin -max_buffer_percent $max_buffer_percent
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+
+  # The buffers are free again before hold repair, which only adds cells. With a
+  # register's only load a held buffer, hold repair stopped with RSZ-3009 when it
+  # found no load to put a delay cell before (trial r3 of the tree from the data flow).
   foreach inst $split_buffers {
     unset_dont_touch [get_cells [$inst getName]]
   }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
   set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -24,7 +24,7 @@ loads in different channels grouped by channel first                1.751 2.396 
 
 With west and east copies alone the compensator's halves still had the tool's binary trees, nine buffer levels deep between the gate buffer and the inferred gates (1.08 ns), and its mean was no lower than with the central root. Trunk stages of 1,200 um were slower than two of 600 um: a sg13g2_buf_16 takes about 0.19 ns at the slow corner even lightly loaded, and a 1,200 um stage took 0.45 to 0.65 ns once the slew at the end of its wire was counted, against 0.22 ns for 600 um.
 
-Trees of eight loads to a buffer cut the compensator's depth, but the tool then moved each inferred gate to the centre of its registers after the tree above it had been built, so the gates were first placed there by the flow. A projector copy whose centre fell on a bank macro was put beside it in the 20 um gap between two bank pairs, where the placer could not legalize it, and it was moved 240 um away; the search for a free point now treats the edge of a macro's clearance as taken. The same trees below the inferred gates delay each gate's clock less behind its registers' (one level fewer than the tool's), which the enable paths need.
+Trees of eight loads to a buffer cut the compensator's depth, but the tool then moved each inferred gate to the centre of its registers after the tree above it had been built, so the gates were first placed there by the flow. A projector copy whose centre fell on a bank macro was put beside it in the 20 um gap between two bank pairs, where the placer could not legalize it, and it was moved 240 um away; the search for a free point now treats the edge of a macro's clearance as taken. The same trees below the inferred gates put each gate's clock one level closer to its registers' than the tool's did, which gives the enable paths more time.
 
 The bank columns' channels open only towards the core centre. With no wire limit a head buffer drove 0.64 pF of wire and its loads saw 0.47 ns of slew; with a limit but no regard to channels, a buffer that served two channels of a column stood in one of them and its wire to the other ran out and round the macros, and when kept out of the channels the tree became a chain of two-way splits at the column's mouth. Grouping a net's loads by channel before splitting by place puts one buffer in each channel, and left the compensator's copies as the latest branches.
 
@@ -32,3 +32,19 @@ Routed trials
 -------------
 
 The tree with gate copies for regions (fifth row) was routed through the whole flow as trial r1. Its routed layout read 2.811 ns at the latest register (u_ref_port.skid_data[1][69]), 3.084 ns derated, with no pin over 3.0 ns: the routed figure was 0.06 ns above the tree stage, against 0.22 ns on the ninth layout. Setup read -0.264 ns after the repair at global route and -0.930 ns after detailed routing, and one pass of the routed repair ended at setup +0.209 ns and hold +0.086 / +0.023 ns at the slow and fast corners, with no pin over its slew or capacitance limit. The clock tree check still failed it: three tree buffers drove nine pins, the ninth an antenna diode that the router's repair had added on a long tree net. The trees now give a buffer at most seven loads, keeping the eighth place for a diode.
+
+Trial r3 routed the tree of the last row, with one SRAM trunk for each macro channel (commit a54e926, whose tree stage differs from the one run only in a comment), from the same placement. The tree stage read 2.635 ns at the latest register, with every SRAM leading its capture registers by 0.30 to 0.48 ns. Global route read -0.911 ns before its repair and -0.128 ns after it, and a second global route from the same tree stage wrote an identical database (runs/repeatable_builds.rst). On the detailed route the clock tree check passed:
+
+.. code-block:: text
+
+   clock       kind    pins      min     mean      max     skew   derated  latest
+   clk_core    flop   19931    1.499    2.170    2.627    1.129     2.897  u_pix_writer.wdata[16]$_DFF_PN0_/CLK
+   clk_core    sram      24    1.571    1.687    1.789    0.218     2.015  u_compensator.g_cache[1].u_store.u_even.u_macro/A_CLK
+   clk_fabric  flop     776    0.415    0.918    1.041    0.626     1.300  u_ahb_regs.committed_config[149]$_DFF_PN0_/CLK
+   pins over the 3.0 ns limit: 0
+   largest clock fanout 8 at clkbuf_0__000666_/X, drivers over 8: 0
+   slow corner, worst clock slew 0.236 ns at clock_fanout49681/A, 33337 clock network pins
+
+The latest register is now a pixel writer register 0.3 mm from the port, on a branch padded by nine buffers (0.93 ns) up to the latest branch's mean; its latency by stage is in the specification (Clock tree). The figure was read on the detailed route, before the routed repair. On the second layout the repairs resized, added or removed no tree cell and moved 191 by at most 32 um (runs, Clock tree latency by stage); that was not checked on r3.
+
+The routed repair's first run stopped in hold repair with RSZ-3009: a register's only load was a slew buffer that the repair holds fixed, and hold repair found no load to put a delay cell before. The repair now frees those buffers before hold repair. Run again, its first pass left 3 setup and 25 hold endpoints, and its second pass had not ended when this record was written, so the routed repair's slack, the finish stage and the sign-off checks of r3 are not recorded here.

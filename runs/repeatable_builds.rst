@@ -33,4 +33,4 @@ The tree stage now sorts the port registers, and the nets that the search for SR
 Not checked
 -----------
 
-Repeatability from the tree stage to the end of the flow was checked by the release run, not separately. The runs above used 8 threads for every stage but detailed routing and the routed repair, which use 14.
+With the fix, the tree stage of commit a54e926 was run twice from the same placement, and global route twice from its result (trial r3 and a copy, side by side): both pairs of databases were identical byte by byte. With detailed routing shown to repeat above, the flow repeats through detailed routing. The routed repair and the finish stage have not been repeated, and no whole make run has been repeated since the fix. The runs above used 8 threads for every stage but detailed routing and the routed repair, which use 14.

@@ -10,7 +10,7 @@ The picture shows the routed base of the ninth layout (runs/ninth_routed_layout.
 
 The base revision is signed off by the sign-off command: one `make signoff SIGNOFF_RECORD=--record` from an empty build folder, on a clean checkout of commit f2db151, gave SIGNOFF PASS for quiraing_ecu with every check passing (28 passed), the ninth routed layout (runs/ninth_routed_layout.rst). The ECO revision, made on that base by the same run, gave SIGNOFF PASS as well (29 passed). Clock insertion delay misses its 3.0 ns target on both revisions (3.377 ns), and stays a listed miss under the three-attempt rule, so the block as a whole is not signed off against every target: the project's own clock tree check fails, and the make target exits with an error on it. Every other own check passes, on both revisions. Release 1.1 (tag `v1.1`) is this layout: its hand-off views of both revisions were built and checked in the run's checkout. Release 1.0 (tag `v1.0`) was the fifth routed layout of commit b54f392.
 
-The figures below come from that run of commit f2db151. The commits after it change only the documents, the run records and the clock insertion figure in the pending list.
+The figures below come from that run of commit f2db151. Commit 1f519fb measures clock insertion as the specification now states it and extends the ECO's frozen check, and commit a54e926 replaces the clock tree; the layout of those commits has not yet been through a whole `make signoff` (What is closed and what is open).
 
 | target (the specification's) | limit | base, ninth layout | ECO revision, ninth layout |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The figures below come from that run of commit f2db151. The commits after it cha
 | clk_fabric setup, and setup in scan shift | 10.0 ns and 50 ns | met | met |
 | hold at slow and fast corners, both modes | WNS >= 0 | met, worst +0.045 ns | met, worst +0.045 ns |
 | collision loop setup slack | >= 1.0 ns in the base, kept for the ECO | +2.896 ns (a timing probe outside the repository on the run's routed repair database and its extraction) | +0.480 ns after the change |
-| clock insertion delay to every flop and SRAM | <= 3.0 ns | missed: 2.054 to 3.377 ns to flops (654 pins over), SRAMs 1.935 to 2.424 ns | the same tree, 2.054 to 3.377 ns (654 pins over) |
+| clock insertion delay to every flop and SRAM | <= 3.0 ns (network latency from the port) | missed: 1.806 to 3.066 ns to flops (128 pins over), SRAMs 1.693 to 2.158 ns; 3.377 ns and 654 over from the edge ahead of the driving cell with the 5 % derate | the same tree |
 | port registers from the mean clock arrival | <= 0.5 ns | met, 0.312 ns | met, 0.310 ns |
 | clock pin slew at the typical corner | <= 150 ps | met, 89.3 ps | met, 89.3 ps |
 | slew, capacitance and fanout | Liberty's limits | met (worst slew 0.533 ns against 0.595 at the slow corner) | met (worst slew 0.574 ns) |
@@ -40,11 +40,12 @@ Power at the workload is 141.9 mW on the ninth layout. In the fifth layout it wa
 
 ## What is closed and what is open
 
-Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, with a step that buffers nets left over their limits by the change, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, Liberty's slew, capacitance and fanout limits, the typical-corner clock slew, complete parasitics, SIGNOFF PASS for the base on the ninth layout from one whole clean `make signoff` (commit f2db151), SIGNOFF PASS for the ECO revision on the same layout (and before it on the eighth), release 1.1, and the hand-off views of both revisions with the integration notes that describe them.
+Closed: the specification with its floorplan and clocking, the interface specification with both revisions' win condition, the review table, the bit-exact reference model and its cases (five directed tie cases for the ECO among them), the cache replay, the RTL of every unit at full size with all 14 SRAMs (frozen), the ECO's RTL change as a patch, the self-checking testbench on both revisions, the collision loop's frozen reference and its EQY proof, constraints for both modes, the flow from synthesis to GDS with every stage timed on sign-off's parasitics, the ECO as a scripted stage on the routed base within its budget, with a step that buffers nets left over their limits by the change, `make signoff` over both revisions from an empty build folder, setup and hold at both corners in both modes, the loop's 1.0 ns margin, the die area goal, the IR drop target, routing and antenna rules, the port register skew, Liberty's slew, capacitance and fanout limits, the typical-corner clock slew, complete parasitics, SIGNOFF PASS for the base on the ninth layout from one whole clean `make signoff` (commit f2db151), SIGNOFF PASS for the ECO revision on the same layout (and before it on the eighth), release 1.1, and the hand-off views of both revisions with the integration notes that describe them. Also closed: the ECO's frozen check keeps the placement and the layers that carry only the power grid (TopMetal1, TopMetal2 and their vias), and an own check compares every shape of the supply nets on the two databases. On the ninth layout's base and ECO databases the sign-off command's frozen check with those settings passed, and the own check found the 83,632 supply shapes identical; it fails on a copy of the grid with one strap moved.
 
 Open:
 
-- Clock insertion: the specification now states the measure, the network latency from the port at an ideal edge without derate, as the timing models carry it (Clock tree). On it the ninth layout reads 3.066 ns at the slow corner against 3.0 ns (128 pins over), and 3.377 ns on the former measure from the edge ahead of the driving cell with the 5 % derate (654 over). A fourth tree, rooted by the data flow (unit gates at their registers, each with a trunk of its own from the port, gate copies for each region, the project's own trees of seven loads to a buffer), reads 2.635 ns at the tree stage, and a trial of it through routing is recorded in runs/clock_tree_trials.rst. It has not yet been through a whole `make signoff`, so release 1.2 is open and the pending row stays.
+- Clock insertion: the specification now states the measure, the network latency from the port at an ideal edge without derate, as the timing models carry it (Clock tree). On it the ninth layout reads 3.066 ns at the slow corner against 3.0 ns (128 pins over), and 3.377 ns on the former measure from the edge ahead of the driving cell with the 5 % derate (654 over). A fourth tree, rooted by the data flow (unit gates at their registers, each with a trunk of its own from the port, gate copies for each region, the project's own trees of seven loads to a buffer), read 2.635 ns at the tree stage and 2.627 ns on the detailed route of trial r3 (2.897 ns on the former measure), with no pin over and the clock tree check passing there (runs/clock_tree_trials.rst). r3's routed repair had not ended when this was written, and the tree has not been through a whole `make signoff`, so release 1.2 is open and the pending row stays until that run passes.
+- The routed repair's hold step stopped with RSZ-3009 on r3, where a register's only load was a slew buffer held fixed; the buffers are now freed before hold repair, which that run then passed. Its effect on a whole run is not yet known.
 - Build repeatability: the three builds of the same scripts that gave three routed layouts first diverged at the tree stage, which sorted database objects by their addresses. Sorted by name, two builds now give identical checkpoints through global route, and detailed routing from one global route repeats exactly at 14 threads (runs/repeatable_builds.rst). A whole make run has not been repeated since.
 - The power cost of the setup fix: 141.9 mW against 99.9 mW. The requirements set no power limit, but the cost is for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 
@@ -71,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`) and that of the supply grid check (`make supply-grid-selftest`), which must fail on a copy of the grid with one strap moved. CI took 31 minutes at commit f334d9d (fresh clone, empty HOME, beside a sign-off run with 6 jobs). `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
+It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`) and that of the supply grid check (`make supply-grid-selftest`), which must fail on a copy of the grid with one strap moved. CI took 27 minutes at commit a54e926 (fresh clone, empty HOME, beside a routed trial of the flow). `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
 `make signoff` rebuilds the base from the sources to GDS, runs the sign-off command on it (signoff/quiraing_ecu.toml) while the project's own checks of what sign-off does not measure run beside it (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing) and the ECO is made on the routed base, then runs the sign-off command on the ECO (signoff/quiraing_ecu_eco.toml) beside the same own checks on its layout, the check that it added no flop and the check that every shape of the supply nets is the base's (`make supply-grid`), and last builds the hand-off views of both revisions (`make views`). Each sign-off run takes about 100 minutes, mostly DRC, and up to about 25 GB of memory, so the two run in turn and nothing else heavy should run beside them. In the runs of commits d8d0095 and b54f392, which ran them side by side, the kernel stopped the ECO's sign-off run for lack of memory. At commit b54f392 the base flow took 93 minutes and the ECO 27 minutes on 15 cores. The make target exits with an error while any check fails.
 
