@@ -263,7 +263,7 @@ Clock tree
 
 clk_core enters at the middle of the south edge, the point of the allowed edges nearest the farthest registers (about 3.85 mm to the north corners). The tree follows the data flow. Each unit's clock gate (clock_gate, sg13g2_slgcp_1) is placed at the centre of the registers that it clocks and is fed from the port by a trunk of its own, so that no register's clock runs past its unit to a common root and back. A unit whose registers spread wide gets a copy of its gate, with the same enable and test input, for each region of them: its loads are halved at the median register across the longer side until the width and height of each region add up to at most 1,600 um. This gives the compensator seven gates, the projector five and the pixel writer two. The registers behind no unit gate get one driver at their centre, fed the same way. A trunk is a chain of sg13g2_buf_16 every 600 um, and the trunks start at sg13g2_buf_16 port buffers beside the pin, at most eight trunks to a buffer. A trunk stage then takes about 0.22 ns at the slow corner, of which the buffer's own delay is most; 1,200 um stages took 0.45 to 0.65 ns.
 
-Below each gate a sg13g2_buf_16 heads a tree of at most eight loads to a buffer, split by place at the median, so that each load of the gate sits about the same number of levels below it. Two of the head buffer's eight places stay free for the lane gates and SRAM branches that join it later. A tree buffer drives at most 1,500 um of wire, counted as a star from it to its loads, and a group that would need more is split into fewer, deeper groups. The loads of these trees are the gates that synthesis inferred, each placed at the centre of its registers, and drivers (sg13g2_buf_2) of clusters of up to 24 registers without a gate of their own, which put those registers one gate-like stage below the head as well. Below each inferred gate and cluster driver the same kind of tree is built, behind one buffer at the centre of the registers. The tree builder builds only the fabric clock's trees: its binary trees put nine levels between the compensator's gate buffer and its inferred gates, and three levels below an inferred gate with as few as nine registers, which clocked the gate 0.8 ns ahead of its registers and made its enable the worst path at global route. A buffer or gate that would land on a macro is placed beside it, outside the channels between macros unless everything it drives lies in one channel.
+Below each gate a sg13g2_buf_16 heads a tree of at most seven loads to a buffer, split by place at the median, so that each load of the gate sits about the same number of levels below it. The eighth place is kept for an antenna diode, which the router's repair put on three long tree nets of trial r1, and two more places on the head buffer for the lane gates and SRAM branches that join it later. A tree buffer drives at most 1,500 um of wire, counted as a star from it to its loads, and a group that would need more is split into fewer, deeper groups. The loads of these trees are the gates that synthesis inferred, each placed at the centre of its registers, and drivers (sg13g2_buf_2) of clusters of up to 24 registers without a gate of their own, which put those registers one gate-like stage below the head as well. Below each inferred gate and cluster driver the same kind of tree is built, behind one buffer at the centre of the registers. The tree builder builds only the fabric clock's trees: its binary trees put nine levels between the compensator's gate buffer and its inferred gates, and three levels below an inferred gate with as few as nine registers, which clocked the gate 0.8 ns ahead of its registers and made its enable the worst path at global route. A buffer or gate that would land on a macro is placed beside it, outside the channels between macros unless everything it drives lies in one channel.
 
 The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The latest register therefore sits on a padded branch near the port rather than in a far corner. Its latency on the detailed route of trial r3 (runs, Clock tree from the data flow) was, by stage, at the slow corner on extracted parasitics:
 
