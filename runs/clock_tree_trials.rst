@@ -47,4 +47,4 @@ Trial r3 routed the tree of the last row, with one SRAM trunk for each macro cha
 
 The latest register is now a pixel writer register 0.3 mm from the port, on a branch padded by nine buffers (0.93 ns) up to the latest branch's mean; its latency by stage is in the specification (Clock tree). The figure was read on the detailed route, before the routed repair. On the second layout the repairs resized, added or removed no tree cell and moved 191 by at most 32 um (runs, Clock tree latency by stage); that was not checked on r3.
 
-The routed repair's first run stopped in hold repair with RSZ-3009: a register's only load was a slew buffer that the repair holds fixed, and hold repair found no load to put a delay cell before. The repair now frees those buffers before hold repair. Run again, its first pass left 3 setup and 25 hold endpoints, and its second pass had not ended when this record was written, so the routed repair's slack, the finish stage and the sign-off checks of r3 are not recorded here.
+The routed repair's first run stopped in hold repair with RSZ-3009: a register's only load was a slew buffer that the repair holds fixed, and hold repair found no load to put a delay cell before. The repair now frees those buffers before hold repair. Run again, it read -0.353 ns of setup after detailed routing and took three passes: +0.139 ns after the first (hold -0.029 ns, one capacitance pin over), +0.273 after the second, and setup +0.300 ns, hold +0.124 / +0.046 ns with no slew or capacitance pin over after the third. The finish stage and the sign-off checks of r3 are not recorded here.
