@@ -47,4 +47,15 @@ Trial r3 routed the tree of the last row, with one SRAM trunk for each macro cha
 
 The latest register is now a pixel writer register 0.3 mm from the port, on a branch padded by nine buffers (0.93 ns) up to the latest branch's mean; its latency by stage is in the specification (Clock tree). The figure was read on the detailed route, before the routed repair. On the second layout the repairs resized, added or removed no tree cell and moved 191 by at most 32 um (runs, Clock tree latency by stage); that was not checked on r3.
 
-The routed repair's first run stopped in hold repair with RSZ-3009: a register's only load was a slew buffer that the repair holds fixed, and hold repair found no load to put a delay cell before. The repair now frees those buffers before hold repair. Run again, it read -0.353 ns of setup after detailed routing and took three passes: +0.139 ns after the first (hold -0.029 ns, one capacitance pin over), +0.273 after the second, and setup +0.300 ns, hold +0.124 / +0.046 ns with no slew or capacitance pin over after the third. The finish stage and the sign-off checks of r3 are not recorded here.
+The routed repair's first run stopped in hold repair with RSZ-3009: a register's only load was a slew buffer that the repair holds fixed, and hold repair found no load to put a delay cell before. The repair now frees those buffers before hold repair. Run again, it read -0.353 ns of setup after detailed routing and took three passes: +0.139 ns after the first (hold -0.029 ns, one capacitance pin over), +0.273 after the second, and setup +0.300 ns, hold +0.124 / +0.046 ns with no slew or capacitance pin over after the third. The finish stage then wrote r3's final database and GDS, and the clock tree check on that database (the same extraction as on the detailed route) passed:
+
+.. code-block:: text
+
+   clk_core    flop   19931    1.501    2.164    2.632    1.131     2.902  u_pix_writer.wdata[16]$_DFF_PN0_/CLK
+   clk_core    sram      24    1.555    1.685    1.773    0.218     2.000  u_compensator.g_cache[1].u_store.u_even.u_macro/A_CLK
+   clk_fabric  flop     776    0.411    0.912    1.036    0.624     1.277  u_ahb_regs.committed_config[149]$_DFF_PN0_/CLK
+   pins over the 3.0 ns limit: 0
+   largest clock fanout 8 at clkbuf_0__000666_/X, drivers over 8: 0
+   clock tree check passed
+
+tree_trial_r3.png is r3's routed layout. The sign-off command, the ECO, the other own checks and the hand-off views were not run on r3; they belong to the release run.
