@@ -15,20 +15,20 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The block does not meet that limit yet. The delays of the ninth routed layout, the base of the make run at commit f2db151, with the clock ports driven by sg13g2_buf_4 and the 5 % late derate, are:
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The limit is met on both revisions. It is measured as the network latency from the port at an ideal edge without derate, which is what the timing models carry. The delays of the tenth routed layout, the base of the make run at commit 33207f0, read from its hand-off views, are given below on that measure, and beside them as the sign-off command times them, with an sg13g2_buf_4 driving the port and the 5 % late derate. Figures are in ns, earliest / mean / latest.
 
-========== ======= ==================================== =====================
-clock      corner  flops, earliest / mean / latest (ns) SRAMs (ns)
-========== ======= ==================================== =====================
-clk_core   slow    2.054 / 2.701 / 3.377                1.935 / 2.104 / 2.424
-clk_core   typical 1.304 / 1.734 / 2.165                1.233 / 1.352 / 1.552
-clk_core   fast    0.882 / 1.186 / 1.481                0.836 / 0.926 / 1.063
-clk_fabric slow    0.602 / 1.133 / 1.269
-clk_fabric typical 0.377 / 0.725 / 0.812
-clk_fabric fast    0.249 / 0.485 / 0.543
-========== ======= ==================================== =====================
+========== ======= ===================== ===================== ===================== =====================
+clock      corner  flops                 SRAMs                 flops, derated        SRAMs, derated
+========== ======= ===================== ===================== ===================== =====================
+clk_core   slow    1.501 / 2.164 / 2.632 1.555 / 1.685 / 1.773 1.714 / 2.410 / 2.902 1.771 / 1.907 / 2.000
+clk_core   typical 0.976 / 1.403 / 1.693 1.024 / 1.107 / 1.160 1.111 / 1.560 / 1.865 1.162 / 1.248 / 1.304
+clk_core   fast    0.687 / 0.972 / 1.169 0.719 / 0.778 / 0.811 0.774 / 1.073 / 1.281 0.807 / 0.869 / 0.904
+clk_fabric slow    0.411 / 0.912 / 1.036                       0.621 / 1.147 / 1.277
+clk_fabric typical 0.271 / 0.598 / 0.677                       0.388 / 0.732 / 0.815
+clk_fabric fast    0.193 / 0.415 / 0.469                       0.256 / 0.490 / 0.546
+========== ======= ===================== ===================== ===================== =====================
 
-The latest clk_core figures come from the store and window registers of the caches, behind inferred clock gates. The chip should balance to the mean until the block meets its limit. The specification measures the limit on the network latency from the port at an ideal edge, without derate, as the timing models carry it (Clock tree). On that measure the ninth layout reads 3.066 ns at the latest register at the slow corner (128 pins over 3.0 ns). The ECO keeps the clock tree as it is.
+The latest clk_core register is a pixel writer register near the clock port, on a branch that is padded up to the mean of the latest branch. The chip should balance to the mean. The ECO keeps the clock tree as it is.
 
 Resets
 ------
@@ -54,7 +54,7 @@ AHB-Lite            clk_fabric 4.0 of 10.0
 
 Each budget is the time the chip may take outside the block, for inputs and for outputs alike. It counts from the mean arrival of the clock at the block's flops, which is what the chip's clock balancing aligns. Every port is registered at the boundary. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output.
 
-The timing models give the block's own side of each port from the clock port with an ideal edge. For both revisions the latest clk_core to output is 5.948 ns at the slow corner, 3.735 ns at the typical corner and 2.443 ns at the fast corner (229 output pins), and the largest input setup is 1.163, 0.562 and 0.260 ns (215 input pins).
+The timing models give the block's own side of each port from the clock port with an ideal edge. On the tenth layout, for both revisions, the latest clk_core to output is 5.761 ns at the slow corner, 3.591 ns at the typical corner and 2.336 ns at the fast corner (229 output pins), and the largest input setup is 1.183, 0.625 and 0.328 ns (215 input pins).
 
 Pins
 ----

@@ -265,7 +265,7 @@ clk_core enters at the middle of the south edge, the point of the allowed edges 
 
 Below each gate a sg13g2_buf_16 heads a tree of at most seven loads to a buffer, split by place at the median, so that each load of the gate sits about the same number of levels below it. The eighth place is kept for an antenna diode, which the router's repair put on three long tree nets of trial r1, and two more places on the head buffer for the lane gates and SRAM branches that join it later. A tree buffer drives at most 1,500 um of wire, counted as a star from it to its loads, and a group that would need more is split into fewer, deeper groups. The loads of these trees are the gates that synthesis inferred, each placed at the centre of its registers, and drivers (sg13g2_buf_2) of clusters of up to 24 registers without a gate of their own, which put those registers one gate-like stage below the head as well. Below each inferred gate and cluster driver the same kind of tree is built, behind one buffer at the centre of the registers. The tree builder builds only the fabric clock's trees: its binary trees put nine levels between the compensator's gate buffer and its inferred gates, and three levels below an inferred gate with as few as nine registers, which clocked the gate 0.8 ns ahead of its registers and made its enable the worst path at global route. A buffer or gate that would land on a macro is placed beside it, outside the channels between macros unless everything it drives lies in one channel.
 
-The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The latest register therefore sits on a padded branch near the port rather than in a far corner. Its latency on the detailed route of trial r3 (runs, Clock tree from the data flow) was, by stage, at the slow corner on extracted parasitics:
+The branches of the unit gates and copies are then padded with sg13g2_buf_16 at their heads until each one's mean arrival is within 0.05 ns of the latest branch's mean. The latest register therefore sits on a padded branch near the port rather than in a far corner. Its latency on the tenth routed layout (runs, Tenth routed layout) was, by stage, at the slow corner on extracted parasitics:
 
 =================================== ======================================== ==========
 stage                               cells                                    ns
@@ -277,7 +277,7 @@ head buffer                         sg13g2_buf_16                            0.1
 balance pads                        nine sg13g2_buf_16                       0.93
 head tree                           two levels of sg13g2_buf_16              0.37
 inferred gate                       sg13g2_slgcp_1                           0.22
-inferred gate's tree                three levels of sg13g2_buf_16            0.46
+inferred gate's tree                three levels of sg13g2_buf_16            0.47
 total                                                                        2.63
 =================================== ======================================== ==========
 
@@ -289,7 +289,7 @@ Synthesis gives a clock gate to each group of registers that share an enable. Ea
 
 Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
 
-The insertion delay is measured as the network latency from the clock port pin: the port at an ideal edge without a driving cell, no derate, at the slow corner on sign-off's maximum-RC extraction (capacitance scaled by 1.12). This is the latency that the hand-off timing models carry and that the chip balances, while the chip's own clock driver and its on-chip variation margin belong to the chip's timing. The clock tree check prints the figure from the edge ahead of the constraints' driving cell (sg13g2_buf_4) with the 5 % late derate beside it. On the ninth routed layout the two read 3.066 and 3.377 ns at the latest register.
+The insertion delay is measured as the network latency from the clock port pin: the port at an ideal edge without a driving cell, no derate, at the slow corner on sign-off's maximum-RC extraction (capacitance scaled by 1.12). This is the latency that the hand-off timing models carry and that the chip balances, while the chip's own clock driver and its on-chip variation margin belong to the chip's timing. The clock tree check prints the figure from the edge ahead of the constraints' driving cell (sg13g2_buf_4) with the 5 % late derate beside it. On the ninth routed layout the two read 3.066 and 3.377 ns at the latest register, and on the tenth 2.632 and 2.902 ns.
 
 A clock cell below the trunks (buffer, gate or gate copy) whose loads all lie in one channel is moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
 

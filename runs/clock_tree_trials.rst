@@ -58,4 +58,25 @@ The routed repair's first run stopped in hold repair with RSZ-3009: a register's
    largest clock fanout 8 at clkbuf_0__000666_/X, drivers over 8: 0
    clock tree check passed
 
-tree_trial_r3.png is r3's routed layout. The sign-off command, the ECO, the other own checks and the hand-off views were not run on r3; they belong to the release run.
+The sign-off command, the ECO, the other own checks and the hand-off views were not run on r3. The release run of commit 33207f0 built the same base again from an empty build folder, identical byte for byte (runs/repeatable_builds.rst), and ran them (runs/tenth_routed_layout.rst). runs/routed.png is that layout.
+
+Latest register on the released layout
+--------------------------------------
+
+The latest register of the tenth layout, ``u_pix_writer.wdata[16]``, was traced stage by stage on the tree stage's database (placement estimates with sign-off's capacitance scale) and on the final database with the routed repair's slow extraction, both at an ideal edge without derate. Figures are in ns.
+
+=================================== ======================================== ========== ======== ========
+stage                               cells                                    tree stage routed   change
+=================================== ======================================== ========== ======== ========
+port buffer                         sg13g2_buf_16                            0.116      0.115    -0.001
+trunk                               one sg13g2_buf_16                        0.162      0.155    -0.007
+unit gate copy                      sg13g2_slgcp_1                           0.218      0.218    0.000
+head buffer                         sg13g2_buf_16                            0.152      0.156    +0.004
+balance pads                        nine sg13g2_buf_16                       0.898      0.927    +0.029
+head tree                           two levels of sg13g2_buf_16              0.353      0.369    +0.016
+inferred gate                       sg13g2_slgcp_1                           0.217      0.222    +0.005
+inferred gate's tree                three levels of sg13g2_buf_16            0.462      0.470    +0.008
+total                                                                        2.578      2.632    +0.054
+=================================== ======================================== ========== ======== ========
+
+Routing added 0.054 ns to this register, against 0.216 ns from the tree stage to the routed layout on the ninth layout (2.850 to 3.066 ns at the latest register). Most of it is in the pads and the head tree (0.045 ns), whose buffers sit within 0.4 mm of the port. The latency is set by the balance pads (0.93 ns), which bring this branch of the pixel writer's gate up to the latest branch's mean, and not by its distance from the port. Wire resistance and coupling are a small term on every stage, so the trunks were given no non-default rule.

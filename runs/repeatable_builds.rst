@@ -30,7 +30,14 @@ Fix
 
 The tree stage now sorts the port registers, and the nets that the search for SRAM capture registers visits, by name. Two runs of the tree stage from the same placement then wrote identical 7_cts.odb files. The other flow scripts were searched for sorts and keyed collections of database objects: the ECO's list of nets whose wires are destroyed is still sorted by handle, which leaves its result unchanged because every one of those wires is destroyed.
 
+A whole build
+-------------
+
+The release run of commit 33207f0 (runs/tenth_routed_layout.rst) built the base from an empty build folder with the scripts of trial r3, which had been built in its own folder from the same synthesis. Every checkpoint of the release run was identical byte for byte to r3's: 2_scan.odb to 9_droute.odb, the routed repair's 10_repair.odb after the same three passes, and the finish stage's final.odb, final.v and final.def. The reports of every stage matched as well (35 files, the clock tree check's differing only in the database path that it prints), and the slow SPEF of the repair differed only in its date line. The two final.gds files differ in 2,754 bytes, all of them in the date fields of the library and structure records (459 records out of 15,798,893; the other records were compared and are identical).
+
+Detailed routing and the routed repair used 14 threads in both runs, and every other stage 8. Neither was tried at another thread count, so the flow pins both counts in flow/backend_settings.tcl.
+
 Not checked
 -----------
 
-With the fix, the tree stage of commit a54e926 was run twice from the same placement, and global route twice from its result (trial r3 and a copy, side by side): both pairs of databases were identical byte by byte. With detailed routing shown to repeat above, the flow repeats through detailed routing. The routed repair and the finish stage have not been repeated, and no whole make run has been repeated since the fix. The runs above used 8 threads for every stage but detailed routing and the routed repair, which use 14.
+The ECO stage was not run twice on one base.
