@@ -52,26 +52,29 @@ module ahb_regs
   assign accept = hsel && hready && htrans[1];
   assign size_ok = hsize == 3'd2;
 
-  // hreadyout resets low and rises on the first edge after the synchronized reset ends
+  // The address phase is sampled in every cycle, outside the synchronized reset,
+  // so that a transfer in the first cycle after rst_fabric_n rises is kept. The
+  // bus carries only IDLE transfers while rst_fabric_n is low.
+  always_ff @(posedge clk) begin
+    write_phase <= accept && size_ok && hwrite;
+    read_wait <= accept && size_ok && !hwrite;
+    error_wait <= accept && !size_ok;
+  end
+
+  // hreadyout resets low and rises on the first edge after the synchronized reset ends.
+  // An error taken in the last cycle of that reset starts its two-cycle response late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hreadyout <= 1'b0;
       hresp <= 1'b0;
-      write_phase <= 1'b0;
-      read_wait <= 1'b0;
-      error_wait <= 1'b0;
-    end else if (error_wait) begin
+    end else if (hresp && !hreadyout) begin
       hreadyout <= 1'b1;
+    end else if (error_wait) begin
       hresp <= 1'b1;
-      error_wait <= 1'b0;
     end else if (read_wait) begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      read_wait <= 1'b0;
     end else begin
-      write_phase <= accept && size_ok && hwrite;
-      read_wait <= accept && size_ok && !hwrite;
-      error_wait <= accept && !size_ok;
       hreadyout <= !accept || (size_ok && hwrite);
       hresp <= accept && !size_ok;
     end

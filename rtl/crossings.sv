@@ -23,7 +23,7 @@ module crossings
   // clock domain crossings of the block:
   //   config_req, clk_core to clk_fabric, through u_config_req_sync
   //   config_ack_fabric, clk_fabric to clk_core, through u_config_ack_sync
-  //   held_config, clk_fabric to clk_core, read only while config_ack is high
+  //   held_config, clk_fabric to clk_core, loaded before config_ack rises and read only while it is high
   //   status_req, clk_core to clk_fabric, through u_status_req_sync
   //   status_ack_fabric, clk_fabric to clk_core, through u_status_ack_sync
   //   core_status, clk_core to clk_fabric, captured only while status_req_fabric is high
@@ -40,18 +40,28 @@ module crossings
     .q     (config_req_fabric)
   );
 
-  // the holding register has no reset because clk_core may be reading it during a fabric reset
-  always_ff @(posedge clk_fabric) begin
-    if (config_req_fabric && !config_ack_fabric) begin
-      held_config <= committed_config;
-    end
-  end
+  // The holding register has no reset because clk_core may be reading it during a
+  // fabric reset. Its load enable is a single flop, which a reset's assertion can only
+  // clear, and the acknowledge rises one edge after the load, so that a set torn by a
+  // reset arriving at the load edge is never acknowledged.
+  logic config_load;
+  logic config_loaded;
 
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
+      config_load <= 1'b0;
+      config_loaded <= 1'b0;
       config_ack_fabric <= 1'b0;
     end else begin
-      config_ack_fabric <= config_req_fabric;
+      config_load <= config_req_fabric && !config_load && !config_loaded;
+      config_loaded <= config_req_fabric && (config_load || config_loaded);
+      config_ack_fabric <= config_loaded;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (config_load) begin
+      held_config <= committed_config;
     end
   end
 

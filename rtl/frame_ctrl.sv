@@ -148,8 +148,6 @@ module frame_ctrl
   logic    result_pending;
   logic    status_load;
 
-  assign status_load = result_pending && !status_req && !status_ack;
-
   always_ff @(posedge clk) begin
     if (finish) begin
       result.refused <= refuse;
@@ -161,7 +159,8 @@ module frame_ctrl
   end
 
   // The status output has no reset, so that a core reset during a transfer
-  // cannot change it while clk_fabric captures it.
+  // cannot change it while clk_fabric captures it. Its load enable is a single
+  // flop for the same reason, since a reset's assertion can only clear it.
   always_ff @(posedge clk) begin
     if (status_load) begin
       status <= result;
@@ -170,9 +169,11 @@ module frame_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_load <= 1'b0;
       status_req <= 1'b0;
       result_pending <= 1'b0;
     end else begin
+      status_load <= result_pending && !status_req && !status_ack && !status_load;
       if (status_req && status_ack) begin
         status_req <= 1'b0;
       end else if (status_load) begin

@@ -67,12 +67,12 @@ reason = "request and acknowledge levels of the four-phase configuration and sta
 scheme = "qualified"
 from = ["u_frame_ctrl.status"]
 to = ["u_crossings.fabric_status"]
-reason = "the core holds the status word from its request until the acknowledge returns, and the fabric side loads it on the synchronised request"
+reason = "the core loads the status word by a single-flop enable, which a reset can only clear, raises the request with it and holds it until the acknowledge returns, and the fabric side loads it on the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_crossings.held_config"]
-reason = "the fabric side holds the committed configuration from its acknowledge until the request falls, and the core loads it on the synchronised acknowledge"
+reason = "the fabric side loads the committed configuration by a single-flop enable, which a reset can only clear, raises the acknowledge one edge later and holds the set until the request falls, and the core loads it on the synchronised acknowledge"
 
 # fixed fields of the AXI4 ports: single 16-byte writes, 64-byte read bursts on 64-byte boundaries
 [[allow]]
