@@ -22,12 +22,12 @@ scan_out[8:0]  out    scan chain outputs
 Each reset must be held low for at least 2 cycles of its own clock with that clock running. Both resets may be asserted in any order and at any time.
 
 Core reset alone
-  All clk_core logic returns to its reset state at once. ``done`` falls, and every valid and ready output of the three AXI ports is low from the assertion until the end of the reset. After release the block clears the band (about 500 cycles) and then accepts a start. Every valid and ready output of the three AXI ports stays low from the reset until the first frame starts, so no beat or response is taken while no transfer is outstanding. The register file keeps its programmed and committed sets, so the next start fetches the committed set again. The status of an interrupted frame is not reported.
+  All clk_core logic returns to its reset state at once. ``done`` falls, and every valid and ready output of the three AXI ports is low from the assertion until the end of the reset. After release the block clears the band, and a start that is waiting is taken at the 500th clk_core edge after the release. Every valid and ready output of the three AXI ports stays low from the reset until the first frame starts, so no beat or response is taken while no transfer is outstanding. The register file keeps its programmed and committed sets, so the next start fetches the committed set again. The status of an interrupted frame is not reported.
 
   The fabric side of the three AXI ports must be reset by rst_core_n too, so that any transfer that the fabric has accepted but not finished is discarded. The block issues no transfer that could be confused with one from before the reset.
 
 Fabric reset alone
-  The register file returns to its reset values, including the committed set, and ``hreadyout`` is low from the assertion until the synchronized reset ends, so no AHB transfer is accepted. Note that AHB-Lite slaves usually drive HREADYOUT high during reset. This block holds it low instead because the requirements allow no transfer into logic in reset, and since rst_fabric_n is the bus's own reset, the bus carries only IDLE transfers then. A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
+  The register file returns to its reset values, including the committed set. ``hreadyout`` is low from the assertion and rises at the third clk_fabric edge after rst_fabric_n rises, one edge after the synchronized reset ends. Note that AHB-Lite slaves usually drive HREADYOUT high during reset. This block holds it low instead because the requirements allow no transfer into logic in reset, and since rst_fabric_n is the bus's own reset, the bus carries only IDLE transfers while it is low. A transfer whose address phase ends at any clk_fabric edge after the release is served. This includes a transfer in the first cycle after the release, which a bus can issue while another slave or the default slave drives HREADY. Its data phase waits until ``hreadyout`` rises, and it then completes as any other transfer does (AHB-Lite register port). A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
 
 Decoder handshake
 -----------------
@@ -39,7 +39,7 @@ start     in     frame request, a level (clk_core)
 done      out    frame finished or refused, a level (clk_core)
 ========= ====== ==========================================
 
-The decoder raises start and holds it until it sees done. The block begins a frame when start is high, done is low and the band clearing after a core reset has finished. A start that arrives during the clearing waits and is then accepted. The block fetches the committed configuration, and refuses the frame if no set has been committed since the last fabric reset or if the committed set is not valid. A refused frame ends at once with done and the REFUSED status bit. Otherwise done rises after the last write response of the frame.
+The decoder raises start and holds it until it sees done. The block begins a frame when start is high, done is low and the band clearing after a core reset has finished. A start that arrives during the clearing waits and is then accepted. The block fetches the committed configuration, and refuses the frame if no set has been committed since the last fabric reset or if the committed set is not valid. A refused frame raises done, with the REFUSED status bit, within 5 clk_core cycles plus 6 clk_fabric cycles of the clk_core edge that takes the start. If the frame before raised done less than 3 clk_core cycles plus 6 clk_fabric cycles before that edge, the bound counts from that later point instead, because the configuration request waits for the acknowledge of the frame before to fall. Otherwise done rises after the last write response of the frame.
 
 done stays high until start is low, and falls in the cycle after start is sampled low. If start is already low when the frame ends, done is high for one cycle. A start that falls during a frame does not stop it.
 
@@ -149,7 +149,7 @@ Registers
 offset name            access reset       description
 ====== =============== ====== =========== ==========================================================
 0x00   ID              RO     0x45435531  block identifier
-0x04   CONTROL         WO     0           bit 0 COMMIT: copy the programmed set into the committed set
+0x04   CONTROL         WO     0           bit 0 COMMIT: copy the programmed set into the committed set. Reads as zero.
 0x08   STATUS          RO     0           see below
 0x0C   HEIGHT          RW     0           bits 7:0, frame height in block rows, 1 to 144
 0x10   STRIDE          RW     0           bits 15:0, line stride in bytes of all three pictures
@@ -160,7 +160,7 @@ offset name            access reset       description
 0x24   BEFORE_C_BASE   RW     0           picture before, chroma plane
 0x28   OUT_Y_BASE      RW     0           output picture, luma plane
 0x2C   OUT_C_BASE      RW     0           output picture, chroma plane
-0x30   FRAME_CYCLES    RO     0           clk_core cycles of the last frame, from start to done
+0x30   FRAME_CYCLES    RO     0           clk_core edges of the last frame, from the one that takes the start (start high, done low) to the one that raises done, both counted
 0x34   BLOCK_CYCLES    RO     0           clk_core cycles of the last frame's block stream
 ====== =============== ====== =========== ==========================================================
 
@@ -179,12 +179,16 @@ bit  name            meaning
 6    WRITE_ERROR     the last frame saw an error response on the write port
 ==== =============== =============================================================
 
-A set is valid when every base and STRIDE are multiples of 64, STRIDE is at least 768, and HEIGHT is 1 to 144. Bits 4 to 6 and the two counters describe the last frame that ended with done. They are updated within 8 cycles of each clock after done rises, and keep their values through a core reset. A fabric reset during that update leaves them either at their reset values or showing the frame that ended, and the order is free.
+A set is valid when every base and STRIDE are multiples of 64, STRIDE is at least 768, and HEIGHT is 1 to 144. Two more rules are not checked and must be kept by the driver. The output planes must not overlap the motion field or either reference picture, and no field or plane may extend past address 0xFFFFFFFF.
+
+Bits 4 to 6 and the two counters describe the last frame that ended with done. BUSY falls with done, before bits 4 to 6 and the counters are updated, so one read can show BUSY clear with the bits of the frame before. For a frame that ran, the bits and counters are updated within 2 clk_core cycles plus 4 clk_fabric cycles after done rises. A refused frame can end while the status of the frame before is still crossing, and its update then waits for that transfer, so it comes within 9 clk_core cycles plus 12 clk_fabric cycles. If a frame's status has not begun to cross when the next frame ends, which only a refused next frame can do, STATUS skips it and shows the next frame.
+
+The bits and counters keep their values through a core reset. A core reset less than 2 clk_core cycles plus 1 clk_fabric cycle after done rises, or while the update waits, can leave them showing the frame before. A fabric reset during the update leaves them either at their reset values or showing the frame that ended, and the order is free.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The programmed registers are not used directly. A write of 1 to CONTROL.COMMIT copies all of them at once into the committed set. At every start, frame_ctrl requests the committed set across the clock boundary and waits for it, so a frame always uses one whole committed set, and register writes during a frame affect only later frames. A COMMIT whose data phase ends in the same clk_fabric cycle in which the set is captured for a start does not apply to that start.
+The programmed registers are not used directly. A write of 1 to CONTROL.COMMIT copies all of them at once into the committed set. At every start, frame_ctrl requests the committed set across the clock boundary and waits for it, so a frame always uses one whole committed set, and register writes during a frame affect only later frames. The set is captured at the fourth or fifth clk_fabric edge after the clk_core edge that follows the one that takes the start, or that follows the later point given under Decoder handshake. A COMMIT or a fabric reset that ends before that edge applies to the frame, and the outcome of one that ends at those edges is free.
 
 Errors
 ~~~~~~

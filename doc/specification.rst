@@ -203,7 +203,7 @@ Here line is the picture line of the plane and column the 64-byte line column (0
 Throughput
 ~~~~~~~~~~
 
-The fabric answers the first read beat 32 core cycles after the address handshake and then one beat a cycle, with up to 8 reads outstanding. At that latency the sustained block rate must be at most 9 cycles per block on the 96-line strip workload. The rate is BLOCK_CYCLES divided by the block count, where BLOCK_CYCLES counts from the cycle in which the compensator accepts the first vector of the frame to the cycle of the last write response. FRAME_CYCLES counts from the start of the frame to done and is reported beside it.
+The fabric answers the first read beat 32 core cycles after the address handshake and then one beat a cycle, with up to 8 reads outstanding, and gives each write response 6 cycles after the write's address and data have arrived. At that latency the sustained block rate must be at most 9 cycles per block on the 96-line strip workload. The rate is BLOCK_CYCLES divided by the block count, where BLOCK_CYCLES counts from the cycle in which the compensator accepts the first vector of the frame to the cycle of the last write response. FRAME_CYCLES counts from the start of the frame to done and is reported beside it.
 
 Clocks, resets and modes
 ------------------------
@@ -224,7 +224,7 @@ func  0       0         clk_core 115 MHz, clk_fabric 100 MHz
 shift 1       1         both at 20 MHz
 ===== ======= ========= ===========================================
 
-Each reset is asserted asynchronously and released through its own reset_sync, two flops on the reset's own clock. In scan_mode the synchronizer is bypassed (Scan). The minimum length of each reset and the effect of each reset alone are given in the interface specification (Clocks and resets). Two cycles are enough because assertion clears every flop of the domain at once, and the handshakes between the clocks need no longer reset. After a core reset the band clearing takes 495 cycles before a start can request the configuration, by which time the fabric half has seen the old request fall.
+Each reset is asserted asynchronously and released through its own reset_sync, two flops on the reset's own clock. In scan_mode the synchronizer is bypassed (Scan). The minimum length of each reset and the effect of each reset alone are given in the interface specification (Clocks and resets). Two cycles are enough because assertion clears every reset flop of the domain asynchronously, and the handshakes between the clocks need no longer reset. The address-phase registers of ahb_regs have no reset and sample the bus in every cycle, so that a transfer in the first cycle after the release of rst_fabric_n is kept. The bus carries only IDLE transfers while rst_fabric_n is low. After a core reset the band clearing takes 495 cycles before a start can request the configuration, by which time the fabric half has seen the old request fall.
 
 Crossings
 ~~~~~~~~~
@@ -237,7 +237,9 @@ STATUS bits 4 to 6, FRAME_CYCLES, BLOCK_CYCLES      clk_core to clk_fabric   req
 BUSY                                                clk_core to clk_fabric   sync_cell
 =================================================== ======================== ==============================
 
-frame_ctrl raises the configuration request at a start. The fabric half captures the committed set, holds it and acknowledges, and clk_core takes the set once it sees the acknowledge. The status crosses the same way after done. Request and acknowledge each pass through a two-stage sync_cell, and the data bits need none because they are held stable from the capture until the acknowledge has been seen. The holding registers on the sending side have no reset, so that a reset of the sending domain alone cannot change them while the receiving side captures them, and neither a frame nor STATUS can get a mix of old and reset bits.
+frame_ctrl raises the configuration request at a start. The fabric half loads the committed set into its holding register, raises the acknowledge one clk_fabric edge later and holds the set until the request falls. clk_core takes the set once it sees the acknowledge. The status crosses the other way after done. frame_ctrl loads the status word into its holding register and raises the request at the same edge, and the fabric half captures the word on the synchronized request. Request and acknowledge each pass through a two-stage sync_cell, and the data bits need none because they are held stable from the load until the acknowledge has been seen.
+
+The holding registers on the sending side have no reset, so that a reset of the sending domain cannot change them while the receiving side captures them. A reset's assertion reaches the flops of its domain at slightly different times, and a load enable decoded from several of them could rise for that moment and reload a register with a mix of old and cleared bits. Each holding register is therefore loaded by a single flop, which a reset can only clear. The configuration acknowledge follows the load by one edge, because the committed set is itself being cleared when a fabric reset meets the load edge, and a set torn that way is then never acknowledged. The receiving side takes either a whole set or the whole status of one frame.
 
 Memories
 --------
@@ -357,7 +359,7 @@ TopMetal2            not used in the block (the chip's horizontal grid)
 
 Signals route on Metal1 to Metal5. The rails join the TopMetal1 straps through via stacks. The SRAMs' VDD, VDDARRAY and VSS pins are vertical Metal4 stripes, so horizontal Metal5 straps laid over each SRAM cross and connect to them, and join the TopMetal1 straps above. Over the standard cells there is no Metal5 strap, because a strap there lies along the rails and its vias would close Metal2 to Metal4 under it (runs, Power grid: Metal5 straps and the rails). A rotated SRAM would turn its stripes parallel to the straps, so no SRAM is rotated. VDD and VDDARRAY are one net.
 
-Static IR drop must stay within 3 % of the supply on each rail, with the block fed where the chip's TopMetal2 grid crosses the TopMetal1 straps. The strap pitches are set by the power grid run, which has not been run yet.
+Static IR drop must stay within 3 % of the supply on each rail, with the block fed where the chip's TopMetal2 grid crosses the TopMetal1 straps. The TopMetal1 straps are 10 um wide at a pitch of 120 um, and the drop measured at sign-off is given in the integration notes (Quiraing-ECU integration notes, Supply).
 
 Timing budgets
 --------------
@@ -404,7 +406,7 @@ LANES sets the lane count within 3 to 5. LANES = 3 gives the smallest design (80
 
 The size in the specification's limits was first the estimate of about 33,000 cells. It was corrected to 81,000 cells, the first synthesis of the full design at LANES = 4, because the estimate left out the caches' run numbers and read groups and the 32-block lookahead that the block rate needs. The size check allows 1.5 times the planned size. The outline entered the limits at the same time as a goal of at most 7,370,000 um2 of die area, which is the 3,301.0 x 2,196.2 um core at 53 % starting utilization with its margin. Floorplan changes stay inside that outline, and the floorplan stage holds the core at it when the cell area at 53 % would need more, as it did once the lookup registers kept hold muxes (53.7 %).
 
-Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load. The SRAMs' test inputs allow little slew (0.476 ns at the typical corner), and a shared tie reached 0.50 ns there. A tie cell for each macro pin, the first cure, overflowed global route at the bank and line buffer pins, so those pins still share ties and their slew is open.
+Every scan flop of the kit has a reset pin, so a flop without a reset needs a tie cell on it, as do the constant outputs and inputs. Synthesis leaves one tie cell of each kind. Placement takes the loads in bands 20 um high, west to east, and gives each group of up to eight loads within 40 um one tie cell at its middle, eight being the kit's fanout limit. This gives 22,321 loads on 3,594 tie cells instead of one tie cell for each load. The SRAMs' test inputs allow little slew (0.476 ns at the typical corner), and a shared tie reached 0.50 ns there. A tie cell for each macro pin, the first cure, overflowed global route at the bank and line buffer pins. Those pins therefore share ties in groups of up to eight neighbouring pins, and each such group is driven through a sg13g2_buf_2 placed with its tie cell, which keeps every SRAM input within its slew limit at all three corners.
 
 ECO provision
 -------------
