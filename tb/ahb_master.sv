@@ -40,9 +40,19 @@ module ahb_master
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
+  // an ERROR response is hresp high with hready low, then both high
+  logic error_first = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n && hready)
-      fail("ahb: hreadyout high during fabric reset");
+    if (!rst_n) begin
+      error_first = 1'b0;
+    end else begin
+      if (error_first && !(hready && hresp))
+        fail("ahb: ERROR response without its second cycle");
+      if (!error_first && hready && hresp)
+        fail("ahb: ERROR response without its first cycle");
+      error_first = hresp && !hready;
+    end
   end
 
   // signals change 1 ns after an edge, never on it, so that the scheduler

@@ -290,6 +290,11 @@ module quiraing_ecu_tb;
     .hresp     (hresp)
   );
 
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_n && hreadyout)
+      fail("ahb: hreadyout high during fabric reset");
+  end
+
   // start and done handshake
   longint core_cycle = 0;
   longint release_cycle = 0;
