@@ -77,6 +77,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_release",
       "+test=reset_min",
       "+test=start_busy",
       "+test=collisions",

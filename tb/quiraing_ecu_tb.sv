@@ -120,6 +120,9 @@ module quiraing_ecu_tb;
   logic [31:0]  hrdata;
   logic         hreadyout;
   logic         hresp;
+  logic         hready;
+  logic [31:0]  bus_hrdata;
+  logic         bus_hresp;
 
   quiraing_ecu dut (
     .clk_core     (clk_core),
@@ -179,7 +182,7 @@ module quiraing_ecu_tb;
     .hprot        (hprot),
     .hmastlock    (hmastlock),
     .hwdata       (hwdata),
-    .hready       (hreadyout),
+    .hready       (hready),
     .hrdata       (hrdata),
     .hreadyout    (hreadyout),
     .hresp        (hresp)
@@ -285,10 +288,30 @@ module quiraing_ecu_tb;
     .hprot     (hprot),
     .hmastlock (hmastlock),
     .hwdata    (hwdata),
-    .hready    (hreadyout),
-    .hrdata    (hrdata),
-    .hresp     (hresp)
+    .hready    (hready),
+    .hrdata    (bus_hrdata),
+    .hresp     (bus_hresp)
   );
+
+  // With shared_bus the block is one slave of several. The multiplexor then
+  // gives the block's response only while the block owns the data phase, and
+  // the default slave's zero-wait OKAY otherwise, in fabric reset too.
+  // Without it hready is the block's own hreadyout.
+  bit   shared_bus = 1'b0;
+  logic data_owner;
+  logic block_response;
+
+  always @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n)
+      data_owner <= 1'b0;
+    else if (hready)
+      data_owner <= hsel;
+  end
+
+  assign block_response = !shared_bus || data_owner;
+  assign hready = block_response ? hreadyout : 1'b1;
+  assign bus_hrdata = block_response ? hrdata : 32'h0;
+  assign bus_hresp = block_response && hresp;
 
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n && hreadyout)
@@ -407,9 +430,9 @@ module quiraing_ecu_tb;
   endtask
 
   // register access
-  task automatic ahb_transfer(logic [11:0] address, logic write, logic [2:0] size, logic [31:0] data,
-                              bit now = 1'b0, bit pipelined = 1'b0, logic [11:0] read_address = '0,
-                              logic [1:0] trans = 2'b10, bit select = 1'b1);
+  task automatic ahb_issue(logic [11:0] address, logic write, logic [2:0] size, logic [31:0] data,
+                           bit now = 1'b0, bit pipelined = 1'b0, logic [11:0] read_address = '0,
+                           logic [1:0] trans = 2'b10, bit select = 1'b1);
     ahb_address = address;
     ahb_trans = trans;
     ahb_select = select;
@@ -421,6 +444,13 @@ module quiraing_ecu_tb;
     ahb_read_address = read_address;
     ahb_requests++;
     wait (ahb_completed == ahb_requests);
+  endtask
+
+  // the block's own ERROR response has no wait state before it
+  task automatic ahb_transfer(logic [11:0] address, logic write, logic [2:0] size, logic [31:0] data,
+                              bit now = 1'b0, bit pipelined = 1'b0, logic [11:0] read_address = '0,
+                              logic [1:0] trans = 2'b10, bit select = 1'b1);
+    ahb_issue(address, write, size, data, now, pipelined, read_address, trans, select);
     if (ahb_error && (ahb_waits != 1 || !ahb_first_resp))
       fail($sformatf("ahb: ERROR response at 0x%03x not the two-cycle form", address));
   endtask
@@ -961,6 +991,58 @@ module quiraing_ecu_tb;
     frame();
   endtask
 
+  // rst_fabric_n rises between edges E0 and E1 with the bus idle, and the
+  // address phase follows E1 after the given idle cycles
+  task automatic release_transfer(int idle, logic [11:0] address, logic write, logic [31:0] data);
+    fabric_reset(3);
+    @(posedge clk_fabric);
+    repeat (idle) @(posedge clk_fabric);
+    ahb_issue(address, write, 3'd2, data, 1'b1);
+  endtask
+
+  // each transfer must take effect or get the ERROR response
+  task automatic run_fabric_release();
+    int lost;
+    lost = 0;
+    for (int idle = 0; idle < 4; idle++) begin
+      logic [31:0] value;
+      logic [31:0] data;
+      string       answer;
+      string       note;
+      int          waits;
+      bit          effect;
+
+      // write to HEIGHT
+      value = 32'h0000_0050 + 32'(idle);
+      release_transfer(idle, HEIGHT, 1'b1, value);
+      answer = ahb_error ? "ERROR" : "OKAY";
+      waits = ahb_waits;
+      fabric_cycles(3);
+      ahb_read(HEIGHT, data);
+      effect = answer == "ERROR" ? data == 32'h0 : data == value;
+      lost += effect ? 0 : 1;
+      note = effect ? "" : ", lost";
+      $display("release, %0d idle cycles: write of 0x%08x to HEIGHT answered %s after %0d wait states, HEIGHT reads 0x%08x%s",
+               idle, value, answer, waits, data, note);
+
+      // read of ID
+      release_transfer(idle, ID, 1'b0, 32'h0);
+      answer = ahb_error ? "ERROR" : "OKAY";
+      effect = ahb_error || ahb_result == ID_VALUE;
+      lost += effect ? 0 : 1;
+      note = effect ? "" : ", lost";
+      $display("release, %0d idle cycles: read of ID answered %s after %0d wait states with 0x%08x%s",
+               idle, answer, ahb_waits, ahb_result, note);
+    end
+    if (lost > 0)
+      fail($sformatf("%0d of 8 transfers after the fabric reset took no effect and got no ERROR response", lost));
+
+    use_case("h1");
+    set_layout(768, MEMORY_BASE);
+    program_set(1'b1);
+    frame();
+  endtask
+
   // a frame with a reset of the given kind (0 core, 1 fabric, 2 both) after
   // delay core cycles, then frames until one runs with the expected picture
   task automatic reset_frame(int kind, int delay);
@@ -1075,6 +1157,7 @@ module quiraing_ecu_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     eco = $test$plusargs("eco");
+    shared_bus = test == "fabric_release";
     void'($urandom(seed));
     read_latency = 32;
     latency_spread = 0;
@@ -1115,6 +1198,7 @@ module quiraing_ecu_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "fabric_release": run_fabric_release();
       "reset_min": run_reset_min();
       "start_busy": run_start_busy();
       "collisions": run_collisions();
