@@ -11,7 +11,7 @@ CHECKS_ICARUS := iverilog -g2012 -DFUNCTIONAL
 CHECKS_TIMEOUT := timeout 900
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: supply-grid supply-grid-selftest reset-x reset-x-selftest scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest wire-bridge-selftest
+.PHONY: supply-grid supply-grid-selftest reset-x reset-x-selftest reset-skew scan-shift scan-shift-selftest tm2-spacing tm2-spacing-selftest wire-bridge-selftest
 
 # Flops get a Q delay of 100 ps for netlist runs. With the kit's zero-delay models,
 # a flop behind a longer clock buffer chain otherwise samples the new Q of a flop
@@ -64,6 +64,28 @@ reset-x-selftest:
 	@grep -q '^RESET-X FAIL: [1-9][0-9]* unknown' $(RESET_X_DIR)/broken_done.log \
 	  || { echo "reset-x passed done without reset"; exit 1; }
 	@echo "reset-x failed on both broken copies, as expected"
+
+# reset assertion that reaches some flops before the others, RTL only
+RESET_SKEW_DIR := $(CHECKS_DIR)/reset_skew
+RESET_SKEW_CASES := config status
+
+reset-skew:
+	@mkdir -p $(RESET_SKEW_DIR)
+	@rm -f $(RESET_SKEW_DIR)/reset_skew.vvp $(RESET_SKEW_DIR)/*.log
+	$(CHECKS_ICARUS) -s reset_skew_tb -o $(RESET_SKEW_DIR)/reset_skew.vvp $(CHECKS_SRAM_MODELS) tb/cells/sg13g2_slgcp_1.v \
+	  $(CHECKS_RTL) tests/reset_skew/reset_skew_tb.sv \
+	  > $(RESET_SKEW_DIR)/build.log 2>&1 || { grep -v -e sorry -e warning $(RESET_SKEW_DIR)/build.log | head -20; exit 1; }
+	@failed=0; \
+	for case in $(RESET_SKEW_CASES); do \
+	  timeout 60 vvp -n $(RESET_SKEW_DIR)/reset_skew.vvp +case=$$case > $(RESET_SKEW_DIR)/$$case.log 2>&1; \
+	  grep -v -e '$$finish' -e '^RESET-SKEW' $(RESET_SKEW_DIR)/$$case.log | tail -n 8; \
+	  result=$$(grep -m 1 "^RESET-SKEW \(PASS\|FAIL\)" $(RESET_SKEW_DIR)/$$case.log); \
+	  if [ "$$result" != "RESET-SKEW PASS: $$case" ]; then \
+	    failed=1; result="$${result:-RESET-SKEW FAIL: $$case: no result}"; \
+	  fi; \
+	  echo "$$result"; \
+	done; \
+	exit $$failed
 
 # scan shift through every chain
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan_shift
