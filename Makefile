@@ -101,7 +101,7 @@ views:
 
 # the mutant proofs get the machine to themselves before the flow starts
 ci:
-	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest wire-bridge-selftest
+	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest wire-bridge-selftest reset-skew
 	$(MAKE) signoff-ci
 	$(MAKE) ci-place
 	$(MAKE) signoff-early check-floorplan check-floorplan-selftest supply-grid-selftest reset-x reset-x-selftest
