@@ -380,8 +380,9 @@ module reset_skew_tb;
 
     // The fabric reset holds both handshakes while the second frame fetches
     // its set, so both requests cross together after the release. The status
-    // acknowledge is then held low until the second frame has ended, as a
-    // status request synchronizer that resolves late would hold it.
+    // acknowledge is then held low until the second frame has ended. With
+    // ideal synchronizers at these clocks it would rise about three clk_fabric
+    // cycles earlier, so the hold stands for a status crossing that late.
     fork
       run_frame(200, first_cycles, ended);
       begin
