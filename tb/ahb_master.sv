@@ -18,8 +18,8 @@ module ahb_master
   output int          complete_count,
   output logic [31:0] result_data,
   output logic        result_error,
-  output logic        result_first_resp,
   output int          result_waits,
+  output int          result_okay_waits,
   output logic        result_aborted,
 
   // bus
@@ -86,8 +86,8 @@ module ahb_master
     complete_count = 0;
     result_data = '0;
     result_error = 1'b0;
-    result_first_resp = 1'b0;
     result_waits = 0;
+    result_okay_waits = 0;
     result_aborted = 1'b0;
 
     forever begin
@@ -97,8 +97,8 @@ module ahb_master
       #1;
       result_data = '0;
       result_error = 1'b0;
-      result_first_resp = 1'b0;
       result_waits = 0;
+      result_okay_waits = 0;
       result_aborted = 1'b0;
 
       // address phase
@@ -131,8 +131,8 @@ module ahb_master
           @(posedge clk);
         end
         while (!hready && rst_n) begin
-          if (result_waits == 0)
-            result_first_resp = hresp;
+          if (!hresp && result_okay_waits == result_waits)
+            result_okay_waits++;
           result_waits++;
           @(posedge clk);
         end

@@ -256,8 +256,8 @@ module quiraing_ecu_tb;
   int          ahb_completed;
   logic [31:0] ahb_result;
   logic        ahb_error;
-  logic        ahb_first_resp;
   int          ahb_waits;
+  int          ahb_okay_waits;
   logic        ahb_aborted;
 
   ahb_master u_ahb (
@@ -276,8 +276,8 @@ module quiraing_ecu_tb;
     .complete_count       (ahb_completed),
     .result_data          (ahb_result),
     .result_error         (ahb_error),
-    .result_first_resp    (ahb_first_resp),
     .result_waits         (ahb_waits),
+    .result_okay_waits    (ahb_okay_waits),
     .result_aborted       (ahb_aborted),
     .hsel      (hsel),
     .haddr     (haddr),
@@ -451,7 +451,7 @@ module quiraing_ecu_tb;
                               bit now = 1'b0, bit pipelined = 1'b0, logic [11:0] read_address = '0,
                               logic [1:0] trans = 2'b10, bit select = 1'b1);
     ahb_issue(address, write, size, data, now, pipelined, read_address, trans, select);
-    if (ahb_error && (ahb_waits != 1 || !ahb_first_resp))
+    if (ahb_error && (ahb_waits != 1 || ahb_okay_waits != 0))
       fail($sformatf("ahb: ERROR response at 0x%03x not the two-cycle form", address));
   endtask
 
@@ -993,24 +993,32 @@ module quiraing_ecu_tb;
 
   // rst_fabric_n rises between edges E0 and E1 with the bus idle, and the
   // address phase follows E1 after the given idle cycles
-  task automatic release_transfer(int idle, logic [11:0] address, logic write, logic [31:0] data);
+  task automatic release_transfer(int idle, logic [11:0] address, logic write, logic [31:0] data,
+                                  logic [2:0] size = 3'd2);
     fabric_reset(3);
     @(posedge clk_fabric);
     repeat (idle) @(posedge clk_fabric);
-    ahb_issue(address, write, 3'd2, data, 1'b1);
+    ahb_issue(address, write, size, data, 1'b1);
   endtask
 
-  // each transfer must take effect or get the ERROR response
+  // a word transfer must take effect or get the ERROR response, and a byte
+  // or halfword write must get the ERROR response and change nothing
   task automatic run_fabric_release();
     int lost;
+    int wrong;
     lost = 0;
+    wrong = 0;
     for (int idle = 0; idle < 4; idle++) begin
       logic [31:0] value;
       logic [31:0] data;
+      logic [2:0]  size;
+      string       width;
       string       answer;
       string       note;
       int          waits;
+      int          okay_waits;
       bit          effect;
+      bit          refused;
 
       // write to HEIGHT
       value = 32'h0000_0050 + 32'(idle);
@@ -1033,9 +1041,30 @@ module quiraing_ecu_tb;
       note = effect ? "" : ", lost";
       $display("release, %0d idle cycles: read of ID answered %s after %0d wait states with 0x%08x%s",
                idle, answer, ahb_waits, ahb_result, note);
+
+      // byte or halfword write to HEIGHT
+      size = 3'(idle % 2);
+      width = size == 0 ? string'("byte") : string'("halfword");
+      value = 32'h0000_0060 + 32'(idle);
+      release_transfer(idle, HEIGHT, 1'b1, value, size);
+      answer = ahb_error ? "ERROR" : "OKAY";
+      waits = ahb_waits;
+      okay_waits = ahb_okay_waits;
+      fabric_cycles(3);
+      ahb_read(HEIGHT, data);
+
+      // OKAY wait states are allowed only in data phase cycles that begin
+      // before the third edge after the release, while the block is in reset
+      refused = answer == "ERROR" && waits == okay_waits + 1 && okay_waits == (idle == 0 ? 1 : 0) && data == 32'h0;
+      wrong += refused ? 0 : 1;
+      note = refused ? "" : ", not refused";
+      $display("release, %0d idle cycles: %s write of 0x%08x to HEIGHT answered %s after %0d wait states (%0d OKAY), HEIGHT reads 0x%08x%s",
+               idle, width, value, answer, waits, okay_waits, data, note);
     end
     if (lost > 0)
       fail($sformatf("%0d of 8 transfers after the fabric reset took no effect and got no ERROR response", lost));
+    if (wrong > 0)
+      fail($sformatf("%0d of 4 byte or halfword writes after the fabric reset were answered OKAY, changed HEIGHT or got an ERROR response of the wrong form", wrong));
 
     use_case("h1");
     set_layout(768, MEMORY_BASE);
