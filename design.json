@@ -77,7 +77,6 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_release",
       "+test=reset_min",
       "+test=start_busy",
       "+test=collisions",

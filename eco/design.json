@@ -77,7 +77,6 @@
       "+test=registers +eco",
       "+test=core_reset +eco",
       "+test=fabric_reset +eco",
-      "+test=fabric_release +eco",
       "+test=reset_min +eco",
       "+test=start_busy +eco",
       "+test=collisions +ties +eco",

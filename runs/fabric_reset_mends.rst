@@ -1,14 +1,14 @@
 Fabric reset and crossing mends
 ===============================
 
-Two faults at the resets were found on release 1.2 (commit a3e4f36) and mended in the RTL of commit d17682c. Each has a test that fails on the RTL of a3e4f36 and passes on the mended RTL. Both were run on the two RTL trees with the testbench and checks of commit bac456b.
+Two faults at the resets were found on release 1.2 (commit a3e4f36) and mended in the RTL of commit d17682c. Each has a test that fails on the RTL of a3e4f36 and passes on the mended RTL. Both were run on the two RTL trees with the testbench and checks of the commit that brought this record.
 
 First transfer after the fabric reset
 -------------------------------------
 
 On a bus with more than one slave, HREADY comes from the multiplexor and is high while the block owns no data phase, so a master may start a transfer in the first clk_fabric cycle after rst_fabric_n rises. ahb_regs registered its address phase into write_phase, read_wait and error_wait, which the synchronized reset still held clear at the edge that ends that address phase. The transfer was dropped, and its data phase, stretched by hreadyout until the reset ended, was answered OKAY. The address-phase registers now sample the bus in every cycle without a reset, and an error taken in the last cycle of the synchronized reset starts its two-cycle response once the reset ends.
 
-The testbench run ``+test=fabric_release`` puts the block on a bus with a default slave and issues a word write to HEIGHT, a read of ID and a byte or halfword write to HEIGHT in the first cycle after the release and after 1, 2 and 3 idle cycles. On the RTL of a3e4f36::
+The testbench's fabric_reset run ends with cases on a bus with a default slave (the sign-off command allows no more than 12 runs, so they are not a run of their own). They issue a word write to HEIGHT, a read of ID and a byte or halfword write to HEIGHT in the first cycle after the release and after 1, 2 and 3 idle cycles. On the RTL of a3e4f36::
 
    release, 0 idle cycles: write of 0x00000050 to HEIGHT answered OKAY after 1 wait states, HEIGHT reads 0x00000000, lost
    release, 0 idle cycles: read of ID answered OKAY after 1 wait states with 0x00000000, lost
@@ -22,7 +22,7 @@ On the mended RTL::
    release, 0 idle cycles: byte write of 0x00000060 to HEIGHT answered ERROR after 2 wait states (1 OKAY), HEIGHT reads 0x00000000
    BENCH PASS
 
-The transfers after 1 to 3 idle cycles pass on both. A copy of the mended ahb_regs without the late ERROR's first cycle fails the run (one byte write answered OKAY).
+The transfers after 1 to 3 idle cycles pass on both. A copy of the mended ahb_regs without the late ERROR's first cycle fails the run (one byte write answered OKAY). That copy was made outside the repository and is not committed.
 
 Holding registers at a reset's assertion
 ----------------------------------------

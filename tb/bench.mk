@@ -14,7 +14,7 @@ BENCH_PERIOD := +period_ns=8.7
 
 # each run is one word, its plusargs joined by commas
 BENCH_RUNS := test=workload test=heights test=stalls,seed=1 test=stalls,seed=2 test=errors \
-  test=registers test=core_reset test=fabric_reset test=fabric_release test=reset_min test=start_busy \
+  test=registers test=core_reset test=fabric_reset test=reset_min test=start_busy \
   test=collisions test=random
 
 .PHONY: bench bench-build bench-run

@@ -1006,6 +1006,7 @@ module quiraing_ecu_tb;
   task automatic run_fabric_release();
     int lost;
     int wrong;
+    shared_bus = 1'b1;
     lost = 0;
     wrong = 0;
     for (int idle = 0; idle < 4; idle++) begin
@@ -1186,7 +1187,6 @@ module quiraing_ecu_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     eco = $test$plusargs("eco");
-    shared_bus = test == "fabric_release";
     void'($urandom(seed));
     read_latency = 32;
     latency_spread = 0;
@@ -1226,8 +1226,11 @@ module quiraing_ecu_tb;
       "errors": run_errors();
       "registers": run_registers();
       "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "fabric_release": run_fabric_release();
+      // the sign-off command allows 12 runs, so the shared-bus cases follow this one
+      "fabric_reset": begin
+        run_fabric_reset();
+        run_fabric_release();
+      end
       "reset_min": run_reset_min();
       "start_busy": run_start_busy();
       "collisions": run_collisions();
