@@ -1,6 +1,6 @@
 BACKEND_SETTINGS = flow/settings.tcl flow/backend_settings.tcl flow/parasitics.tcl
 
-.PHONY: cts groute droute repair-routed finish clock-tree-report power-sources
+.PHONY: cts groute droute repair-routed fix-routed finish clock-tree-report power-sources
 
 # clock tree, timing repair at both corners
 $(FLOW_BUILD)/7_cts.hash: flow-force flow/cts.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/6_dpl.odb
@@ -42,8 +42,18 @@ $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/10_repair.hash
 
 repair-routed: $(FLOW_BUILD)/10_repair.odb
 
+# buffers on the nets that the repair's last pass left over a limit
+$(FLOW_BUILD)/10_fix.hash: flow-force flow/fix_routed.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/10_repair.odb
+	$(content_hash)
+
+$(FLOW_BUILD)/10_fix.odb: $(FLOW_BUILD)/10_fix.hash
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) flow/fix_routed.tcl > $(FLOW_LOGS)/10_fix.log 2>&1 || (rm -f $@; tail -20 $(FLOW_LOGS)/10_fix.log; exit 1)
+
+fix-routed: $(FLOW_BUILD)/10_fix.odb
+
 # fill, final views and GDS
-$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl flow/wire_bridge.tcl flow/bridge_check.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_repair.odb
+$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl flow/wire_bridge.tcl flow/bridge_check.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_fix.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash

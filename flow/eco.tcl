@@ -560,7 +560,7 @@ set loop_resize_slack 1.0
 set loop_resize_limit 5
 set loop_resize_masters {sg13g2_mux2_1 {0 sg13g2_mux2_2} sg13g2_buf_1 {1 sg13g2_buf_4} sg13g2_buf_2 {2 sg13g2_buf_4}}
 foreach corner {slow fast} {
-  read_spef -corner $corner $base/10_repair_$corner.spef
+  read_spef -corner $corner $base/10_fix_$corner.spef
 }
 set candidates {}
 set order 0

@@ -5,9 +5,9 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $build/10_repair.odb
+read_db $build/10_fix.odb
 
-# Every load pin on its net's RC tree: the routed repair's extraction is read back
+# Every load pin on its net's RC tree: the fix stage's extraction is read back
 # and each pin that it leaves off gets a bridge (flow/wire_bridge.tcl), then the
 # extraction is made again and must leave none.
 source flow/parasitics.tcl
@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_corner_rc
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_repair_$corner.spef
+  read_spef -corner $corner $build/10_fix_$corner.spef
 }
 set bridged [bridge_partial_loads]
 set file [open $reports/finish_bridges.txt w]

@@ -1,0 +1,167 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/parasitics.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $droute_thread_count
+
+set slew_buffer sg13g2_buf_8
+
+# The routed repair stops after its last pass even when that pass's new route
+# leaves a pin over its limit. On the eleventh layout it left bank 0's B_ADDR[3]
+# at 0.599 ns against 0.595 ns, behind an sg13g2_inv_1. This stage reads the
+# repair's own extraction and gives each net with a load over its slew limit or a
+# driver over its capacitance limit a strong buffer at its driver, as the ECO's
+# last step does, then routes only those nets again. The layout is read as the
+# repair wrote it ahead of its extraction.
+read_db $build/10_repair.odb
+define_corners slow fast
+foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [list $fast_cell_lib] $fast_macro_libs] {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_corner_rc
+set_clock_rc $clock_wire_layers
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+  -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_repair_$corner.spef
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc slack_summary {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+  }
+  return [join $lines \n]
+}
+
+# pins over their limits, by net
+set over_report $reports/fix_routed_violators.txt
+report_check_types -max_slew -max_capacitance -violators > $over_report
+set block [ord::get_db_block]
+set over_nets {}
+set channel [open $over_report]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    set over_pin [get_pins -quiet $name]
+    if {$over_pin eq ""} {
+      error "no pin $name from $over_report"
+    }
+    set net [[sta::sta_to_db_pin $over_pin] getNet]
+    if {$net eq "NULL"} {
+      error "pin $name from $over_report has no net"
+    }
+    dict set over_nets [$net getName] $net
+  }
+}
+close $channel
+
+set summary [list "repaired: slew pins over [sta::max_slew_violation_count], capacitance pins over [sta::max_capacitance_violation_count], nets [dict size $over_nets]"]
+
+if {[dict size $over_nets]} {
+  remove_fillers
+  global_route -start_incremental
+
+  set dbu [$block getDbUnitsPerMicron]
+  set touched_nets {}
+  set buffers {}
+  dict for {name net} $over_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]]} {
+      error "net $name over its limit has no cell driver to buffer"
+    }
+    if {[sta::is_clock [sta_pin $driver]]} {
+      error "net $name over its limit is a clock net"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $slew_buffer \
+      -location [list $x $y] -buffer_name fix_slew -net_name fix_slew_net
+    set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+    lappend buffers [$buffer getInst]
+    lappend touched_nets $net [[lindex $loads 0] getNet]
+    lappend summary "buffered $name at [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
+  }
+
+  # only the new buffers are legalised
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/fix_routed_congestion.rpt
+
+  detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/fix_routed_drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/fix_routed_drc.rpt -verbose 1
+  }
+  set antennas [check_antennas -report_file $reports/fix_routed_antennas.txt]
+  set violations [detailed_route_num_drvs]
+  lappend summary "router violations $violations, antenna violations $antennas"
+  if {$violations > 0 || $antennas > 0} {
+    write_db $build/10_fix_failed.odb
+    error "routing after the slew buffers left $violations violations and $antennas antenna violations"
+  }
+}
+
+# written before extraction, which drops the router's patches
+write_db $build/10_fix.odb
+extract_corners 10_fix
+lappend summary [slack_summary fixed]
+set slew_pins [sta::max_slew_violation_count]
+set capacitance_pins [sta::max_capacitance_violation_count]
+lappend summary "fixed: slew pins over $slew_pins, capacitance pins over $capacitance_pins"
+set file [open $reports/fix_routed.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+report_check_types -max_slew -max_capacitance -violators > $reports/fix_routed_violators_after.txt
+
+if {$slew_pins > 0 || $capacitance_pins > 0} {
+  error "$slew_pins slew and $capacitance_pins capacitance pins over their limits after the fix"
+}
+foreach corner {slow fast} {
+  foreach path {max min} {
+    if {[sta::worst_slack_scene $corner $path] < 0} {
+      error "the fix left [expr {$path eq "max" ? "setup" : "hold"}] missed at the $corner corner"
+    }
+  }
+}
