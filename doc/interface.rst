@@ -27,7 +27,7 @@ Core reset alone
   The fabric side of the three AXI ports must be reset by rst_core_n too, so that any transfer that the fabric has accepted but not finished is discarded. The block issues no transfer that could be confused with one from before the reset.
 
 Fabric reset alone
-  The register file returns to its reset values, including the committed set. ``hreadyout`` is low from the assertion and rises at the third clk_fabric edge after rst_fabric_n rises, one edge after the synchronized reset ends. Note that AHB-Lite slaves usually drive HREADYOUT high during reset. This block holds it low instead because the requirements allow no transfer into logic in reset, and since rst_fabric_n is the bus's own reset, the bus carries only IDLE transfers while it is low. A transfer whose address phase ends at any clk_fabric edge after the release is served. This includes a transfer in the first cycle after the release, which a bus can issue while another slave or the default slave drives HREADY. Its data phase waits until ``hreadyout`` rises, and it then completes as any other transfer does (AHB-Lite register port). A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
+  The register file returns to its reset values, including the committed set. ``hreadyout`` is low from the assertion and rises at the third clk_fabric edge after rst_fabric_n rises, one edge after the synchronized reset ends. It rises one edge later if a read is taken at that edge, for the read's wait state. It also rises one edge later if a transfer of another size is taken at the second or third edge, because the first cycle of its ERROR response comes at the third. Note that AHB-Lite slaves usually drive HREADYOUT high during reset. This block holds it low instead because the requirements allow no transfer into logic in reset, and since rst_fabric_n is the bus's own reset, the bus carries only IDLE transfers while it is low. A transfer whose address phase ends at any clk_fabric edge after the release is served. This includes a transfer in the first cycle after the release, which a bus can issue while another slave or the default slave drives HREADY. Its data phase waits until ``hreadyout`` rises, and it then completes as any other transfer does (AHB-Lite register port). A frame in progress continues with its own copy of the configuration. A start that fetches the configuration after a fabric reset and before the next COMMIT is refused.
 
 Decoder handshake
 -----------------
@@ -188,7 +188,7 @@ The bits and counters keep their values through a core reset. A core reset less 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The programmed registers are not used directly. A write of 1 to CONTROL.COMMIT copies all of them at once into the committed set. At every start, frame_ctrl requests the committed set across the clock boundary and waits for it, so a frame always uses one whole committed set, and register writes during a frame affect only later frames. The set is captured at the fourth or fifth clk_fabric edge after the clk_core edge that follows the one that takes the start, or that follows the later point given under Decoder handshake. A COMMIT or a fabric reset that ends before that edge applies to the frame, and the outcome of one that ends at those edges is free.
+The programmed registers are not used directly. A write of 1 to CONTROL.COMMIT copies all of them at once into the committed set. At every start, frame_ctrl requests the committed set across the clock boundary and waits for it, so a frame always uses one whole committed set, and register writes during a frame affect only later frames. The set is captured at the fourth or fifth clk_fabric edge after the clk_core edge that follows the one that takes the start, or that follows the later point given under Decoder handshake. A COMMIT that ends before that edge applies to the frame, and the outcome of one that ends at those edges is free. A fabric reset asserted before that edge applies to the frame, one asserted less than 2 clk_fabric cycles plus 2 clk_core cycles after it may or may not, and a later one does not.
 
 Errors
 ~~~~~~
