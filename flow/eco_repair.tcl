@@ -5,6 +5,10 @@ source flow/parasitics.tcl
 set cell_budget 200
 set loop_slack_limit 0.0
 set slew_buffer sg13g2_buf_8
+set loop_repair_target 0.2
+set loop_repair_limit 6
+set loop_repair_masters {sg13g2_mux2_1 sg13g2_mux2_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_a21oi_1 sg13g2_a21oi_2}
 
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -18,6 +22,15 @@ set_thread_count $::env(ECO_THREADS)
 # driver over its capacitance limit gets a strong buffer at its driver. The
 # layout is read as written ahead of that extraction, so that only the nets
 # touched here are routed again.
+#
+# The change's gates lie between the stored word and the compare gate, and their
+# wires are first seen on this extraction: on the eleventh layout the change read
+# +2.703 ns at its global route and -0.349 ns here, on bank 2's path from
+# loop_near through two sg13g2_buf_1 that drive 0.10 and 0.12 pF. Where the loop
+# is under loop_repair_target, the cell on its worst path whose larger size gains
+# most is resized, timed on this extraction, until the target is met or
+# loop_repair_limit cells are resized. Only data cells of the loop are resized:
+# no register, no clock cell.
 read_db $build/final.odb
 define_corners slow fast
 foreach lib [concat [list $slow_cell_lib] $slow_macro_libs] {
@@ -39,10 +52,20 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/final_$corner.spef
 }
 
+proc loop_pins {} {
+  return [concat [get_pins -hierarchical *u_loop.u_bank.u_macro/A_WEN] [get_pins -hierarchical *u_loop.wr_q*/D]]
+}
+
 proc loop_slack {} {
-  set pins [concat [get_pins -hierarchical *u_loop.u_bank.u_macro/A_WEN] [get_pins -hierarchical *u_loop.wr_q*/D]]
-  set path [find_timing_paths -to $pins -path_delay max -corner slow]
+  set path [find_timing_paths -to [loop_pins] -path_delay max -corner slow]
   return [sta::time_sta_ui [$path slack]]
+}
+
+proc check_loop {} {
+  set slack [loop_slack]
+  if {$slack < $::loop_slack_limit} {
+    error [format "collision loop setup slack %.3f ns is under %.3f ns" $slack $::loop_slack_limit]
+  }
 }
 
 proc sta_pin {iterm} {
@@ -71,11 +94,58 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# the loop's resizes, chosen on this extraction and undone until the
+# incremental global route has started
+set loop_before [loop_slack]
+set loop_resizes {}
+while {[llength $loop_resizes] < $loop_repair_limit && [loop_slack] < $loop_repair_target} {
+  set path [find_timing_paths -to [loop_pins] -path_delay max -corner slow]
+  set best {}
+  foreach pin [[$path path] pins] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $loop_repair_masters $master]} {
+      continue
+    }
+    set name [$inst getName]
+    replace_cell $name [dict get $loop_repair_masters $master]
+    set slack [loop_slack]
+    replace_cell $name $master
+    if {![llength $best] || $slack > [lindex $best 0]} {
+      set best [list $slack $name $master]
+    }
+  }
+  if {![llength $best]} {
+    break
+  }
+  lassign $best slack name master
+  replace_cell $name [dict get $loop_repair_masters $master]
+  lappend loop_resizes [list $name $master [dict get $loop_repair_masters $master] $slack]
+}
+set loop_after [loop_slack]
+foreach entry $loop_resizes {
+  lassign $entry name master
+  replace_cell $name $master
+}
+
 set file [open $reports/eco.txt a]
 puts $file "slew or capacitance over the limit after the change: [dict size $over_nets] nets"
+puts $file [format "collision loop setup slow %.3f ns after the change, %.3f ns timed with %d loop cells resized" \
+  $loop_before $loop_after [llength $loop_resizes]]
+foreach entry $loop_resizes {
+  puts $file [format "  loop resize %s %s to %s, loop %.3f ns" {*}$entry]
+}
 close $file
-if {![dict size $over_nets]} {
-  puts "no slew or capacitance pin over its limit after the change"
+if {![dict size $over_nets] && ![llength $loop_resizes]} {
+  puts "no slew or capacitance pin over its limit and the loop met after the change"
+  check_loop
   exit
 }
 
@@ -95,6 +165,18 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set touched_nets {}
 set buffers {}
+set resized {}
+foreach entry $loop_resizes {
+  lassign $entry name master target
+  set inst [$block findInst $name]
+  $inst swapMaster [$db findMaster $target]
+  lappend resized $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
 dict for {name net} $over_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]]} {
@@ -119,10 +201,10 @@ dict for {name net} $over_nets {
   lappend touched_nets $net [[lindex $loads 0] getNet]
 }
 
-# only the new buffers are legalised
+# only the new buffers and the resized cells are legalised
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $buffers && $inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -133,7 +215,7 @@ foreach inst $held {
 }
 check_placement
 
-foreach net $touched_nets {
+foreach net [lsort -unique $touched_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -152,7 +234,9 @@ if {$violations > 0 || $antennas > 0} {
   error "routing after the slew buffers left $violations violations and $antennas antenna violations"
 }
 
-# the buffers, their diodes and any cell that legalisation moved count against the change
+# the buffers, their diodes and the resized cells count against the change,
+# each once, and no other cell may have moved
+set counted [lmap line $eco_cells {lindex $line 1}]
 set added {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -162,6 +246,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists location_before($name)]} {
     lappend added "added $name $master"
+  } elseif {$inst in $resized} {
+    if {$name ni $counted} {
+      lappend added "resized $name $master"
+    }
   } elseif {$location_before($name) ne [list [$inst getLocation] [$inst getOrient]]} {
     error "cell $name moved while the slew buffers were placed"
   }
@@ -202,7 +290,7 @@ foreach line [split [exec cat $reports/eco_repair_stream.log] \n] {
 }
 
 extract_corners final
-set summary [list "slew buffers [llength $buffers], cells added, resized or moved in all [llength $changed]"]
+set summary [list "slew buffers [llength $buffers], loop cells resized [llength $resized], cells added, resized or moved in all [llength $changed]"]
 foreach corner {slow fast} {
   lappend summary [format "eco repaired: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
@@ -218,7 +306,4 @@ close $file
 puts [join $summary \n]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_repair_violators_after.txt
 
-set slack [loop_slack]
-if {$slack < $loop_slack_limit} {
-  error [format "collision loop setup slack %.3f ns is under %.3f ns" $slack $loop_slack_limit]
-}
+check_loop
