@@ -16,7 +16,8 @@ $(ECO_FLOW_BUILD)/1_synth.v: $(ECO_DIR)/src.done flow/synth.tcl flow/settings.tc
 eco-netlist: $(ECO_NETLIST)
 
 # spare rewiring on the routed base, routing, fill and stream, then buffers on
-# nets that the change's extraction finds over their limits;
+# nets that the change's extraction finds over their limits and larger cells on
+# the collision loop where that extraction finds it short;
 # ECO_STOP=groute stops ahead of detailed routing with the timing at global route.
 # The tool reads its script line by line as the run goes, and an edit made
 # meanwhile shifts what it reads next, so it runs a copy.
