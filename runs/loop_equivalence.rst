@@ -3,23 +3,22 @@ Equivalence of the restructured collision loop
 
 The first projector RTL that passed its unit testbench was frozen under tests/cases/projector_reference (tests/equivalence/freeze_reference.sh makes the copy and renames its modules). The loop was then restructured: both stored entries, rd_q and wr_q, are compared with the new weight at once, and the bypass select picks the result, so the data mux no longer sits in front of the compare. ``make loop-equivalence`` proves the current projector equal to the reference with EQY, the band SRAM wrapper as a black box whose pins are compared as outputs.
 
-The run below is the one made by ``make ci`` on a fresh clone of commit a3e959b.
+The run below is the one made by ``make ci`` on a fresh clone of commit e6a9ea1 with an empty home folder, the first CI run after the fabric reset and crossing mends of d17682c (runs/fabric_reset_mends.rst). The RTL has not changed since that commit.
 
 .. code-block:: text
 
-   EQY  6:40:50 [.../loop_equivalence/projector] Successfully proved designs equivalent
-   EQY  6:40:50 [.../loop_equivalence/projector] summary: Elapsed clock time [H:MM:SS (secs)]: 0:00:40 (40)
-   EQY  6:40:50 [.../loop_equivalence/projector] DONE (PASS, rc=0)
+   EQY 19:41:57 [.../loop_equivalence/projector] Successfully proved designs equivalent
+   EQY 19:41:57 [.../loop_equivalence/projector] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:13 (73)
+   EQY 19:41:57 [.../loop_equivalence/projector] DONE (PASS, rc=0)
 
-All 1,234 partitions were proved. The reference's selected entry (stored_word) and the weight and valid taken from it are no cut points, because the restructured loop does not form them before the compare.
+All 1,234 partitions were proved, as on commit a3e959b before the mends. The reference's selected entry (stored_word) and the weight and valid taken from it are no cut points, because the restructured loop does not form them before the compare.
 
 ``make loop-equivalence-selftest`` applies tests/faults/loop_weight_compare.patch (greater or equal in place of greater in the compare) to a copy of the tree and expects the proof to fail:
 
 .. code-block:: text
 
-   Warning: Failed to prove equivalence for 8/1234 partitions:
-   Failed to prove equivalence of partition projector.g_bank.7.u_loop.win
+   EQY 19:43:10 [.../loop_equivalence/fault/projector] Warning: Failed to prove equivalence for 8/1234 partitions:
    ...
-   DONE (FAIL, rc=2)
+   EQY 19:43:10 [.../loop_equivalence/fault/projector] DONE (FAIL, rc=2)
 
 Not covered by this proof: the SRAM macro itself (a black box), and any timing.
