@@ -285,7 +285,7 @@ total                                                                        2.6
 
 The two gates of the bank columns, whose registers lie in the channels 3.3 to 3.8 mm from the port, have six trunk stages (1.3 ns) and no pads.
 
-The port budgets count from the mean clock arrival at the port registers (Timing budgets), so once the tree is built each clk_core port register whose clock comes more than 0.15 ns before that mean gets sg13g2_dlygate4sd1_1 cells at its clock pin, up to four, until it is within 0.15 ns. The fix stage after the routed repair (Floorplan) does the same on the routed layout for the port registers of either clock whose clock is still more than 0.35 ns before their clock's mean, and routes their clock nets again. On the eleventh layout that was u_ahb_regs.write_phase, which has no reset, samples the bus in every cycle and therefore hangs on the ungated clk_fabric branch, 0.526 ns before the mean.
+The port budgets count from the mean clock arrival over all registers of the clock (Timing budgets). Once the tree is built, each clk_core port register whose clock comes more than 0.15 ns before the mean of the clk_core port registers gets sg13g2_dlygate4sd1_1 cells at its clock pin, up to four, until it is within 0.15 ns of that mean. The fix stage after the routed repair (Floorplan) gives the port registers of either clock whose clock is still more than 0.35 ns before the budgets' mean the same cells, until they are within 0.15 ns of it, and routes their clock nets again. On the eleventh layout those were u_ahb_regs.write_phase, which has no reset, samples the bus in every cycle and therefore hangs on the ungated clk_fabric branch (0.50 ns before the mean on the flow's extraction), and the two stages of the core reset synchronizer (0.39 ns), two cells each.
 
 The SRAM clock pins hang on the head buffer of their gate ahead of its tree and are clocked 0.3 to 0.5 ns ahead of the registers at their pins. This gives time to DOUT capture and part of the input hold, at the cost of setup on the loop's write pins.
 
@@ -332,7 +332,7 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The routed repair runs in up to three passes, each from the extraction of the one before and each routing every signal net again, until setup and hold are met and no pin is over its slew or capacitance limit at the slow or fast corner. A pass that met timing on the seventh layout still left four SRAM address pins over the slew limit in its new route. A fix stage after the repair therefore reads the last pass's extraction and gives each net that is still over a limit an sg13g2_buf_8 at its driver, and each early port register a delay cell at its clock pin (Clock tree), routing only those nets again. On the eleventh layout that was one net, to bank 0's B_ADDR[3], and one register. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The routed repair runs in up to three passes, each from the extraction of the one before and each routing every signal net again, until setup and hold are met and no pin is over its slew or capacitance limit at the slow or fast corner. A pass that met timing on the seventh layout still left four SRAM address pins over the slew limit in its new route. A fix stage after the repair therefore reads the last pass's extraction and gives each net that is still over a limit an sg13g2_buf_8 at its driver, and each early port register a delay cell at its clock pin (Clock tree), routing only those nets again. On the eleventh layout that was one net, to bank 0's B_ADDR[3], and three registers. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 
