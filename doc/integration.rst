@@ -15,17 +15,17 @@ clk_fabric   100 MHz, asynchronous          the AHB-Lite fabric clock           
 
 In scan shift both ports receive the shift clock at 20 MHz.
 
-The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The limit is met on both revisions. It is measured as the network latency from the port at an ideal edge without derate, which is what the timing models carry. The delays of the tenth routed layout, the base of the make run at commit 33207f0, read from its hand-off views, are given below on that measure, and beside them as the sign-off command times them, with an sg13g2_buf_4 driving the port and the 5 % late derate. Figures are in ns, earliest / mean / latest.
+The specification limits the insertion delay from each clock port to every flop and SRAM clock pin to 3.0 ns at the slow corner, and the chip balances clk_core to the block against the decoder core and the memory fabric. The limit is met on both revisions. It is measured as the network latency from the port at an ideal edge without derate, which is what the timing models carry. The delays of the eleventh routed layout, the base of release 1.3, are given below on that measure, and beside them as the sign-off command times them, with an sg13g2_buf_4 driving the port and the 5 % late derate. Both come from the clock insertion files of the base's hand-off views (commit a326d01). The files time the ideal-edge table with the constraints' 5 % late derate too, so the first two columns are its figures divided by 1.05; at the slow corner they agree with the clock tree check on the final database within 1 ps. Figures are in ns, earliest / mean / latest.
 
 ========== ======= ===================== ===================== ===================== =====================
 clock      corner  flops                 SRAMs                 flops, derated        SRAMs, derated
 ========== ======= ===================== ===================== ===================== =====================
-clk_core   slow    1.501 / 2.164 / 2.632 1.555 / 1.685 / 1.773 1.714 / 2.410 / 2.902 1.771 / 1.907 / 2.000
-clk_core   typical 0.976 / 1.403 / 1.693 1.024 / 1.107 / 1.160 1.111 / 1.560 / 1.865 1.162 / 1.248 / 1.304
-clk_core   fast    0.687 / 0.972 / 1.169 0.719 / 0.778 / 0.811 0.774 / 1.073 / 1.281 0.807 / 0.869 / 0.904
-clk_fabric slow    0.411 / 0.912 / 1.036                       0.621 / 1.147 / 1.277
-clk_fabric typical 0.271 / 0.598 / 0.677                       0.388 / 0.732 / 0.815
-clk_fabric fast    0.193 / 0.415 / 0.469                       0.256 / 0.490 / 0.546
+clk_core   slow    1.474 / 2.230 / 2.656 1.662 / 1.732 / 1.849 1.685 / 2.479 / 2.926 1.881 / 1.956 / 2.077
+clk_core   typical 0.967 / 1.449 / 1.710 1.104 / 1.144 / 1.202 1.099 / 1.606 / 1.881 1.243 / 1.285 / 1.346
+clk_core   fast    0.688 / 1.007 / 1.180 0.780 / 0.809 / 0.840 0.773 / 1.108 / 1.290 0.870 / 0.900 / 0.933
+clk_fabric slow    0.666 / 0.933 / 1.045                       0.884 / 1.166 / 1.283
+clk_fabric typical 0.432 / 0.610 / 0.681                       0.558 / 0.743 / 0.818
+clk_fabric fast    0.304 / 0.421 / 0.468                       0.372 / 0.495 / 0.545
 ========== ======= ===================== ===================== ===================== =====================
 
 The latest clk_core register is a pixel writer register near the clock port, on a branch that is padded up to the mean of the latest branch. The chip should balance to the mean. The ECO keeps the clock tree as it is.
@@ -54,7 +54,7 @@ AHB-Lite            clk_fabric 4.0 of 10.0
 
 Each budget is the time the chip may take outside the block, for inputs and for outputs alike. It counts from the mean arrival of the clock at the block's flops, which is what the chip's clock balancing aligns. Every port is registered at the boundary. The budgets assume an sg13g2_buf_4 driving each input and 20 fF on each output.
 
-The timing models give the block's own side of each port from the clock port with an ideal edge. On the tenth layout, for both revisions, the latest clk_core to output is 5.761 ns at the slow corner, 3.591 ns at the typical corner and 2.336 ns at the fast corner (229 output pins), and the largest input setup is 1.183, 0.625 and 0.328 ns (215 input pins).
+The timing models give the block's own side of each port from the clock port with an ideal edge. On the eleventh layout, for both revisions, the latest clk_core to output is 5.717 ns at the slow corner, 3.570 ns at the typical corner and 2.327 ns at the fast corner (229 output pins), and the largest input setup is 1.157, 0.597 and 0.300 ns (215 input pins).
 
 Pins
 ----
@@ -68,16 +68,16 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 10 um wi
 
 The block keeps its own static IR drop within 3 % per rail with that feed. Sign-off analyses it with the crossings as ideal sources (signoff/power_sources.toml, written by scripts/power_sources.tcl), 602 for VDD and 616 for VSS. The chip's drop down to the straps adds to the block's.
 
-Power and drop at the strip workload, from the sign-off runs (typical corner, activity of the workload run on the netlist). Both rows are from the ninth layout (the make run at commit f2db151):
+Power and drop at the strip workload, from the sign-off runs (typical corner, activity of the workload run on the netlist). Both rows are from the eleventh layout (release 1.3; the base's sign-off at commit 58c5104, the ECO's at a326d01):
 
 ============ ========== ================== ============ =================================
 revision     total (mW) clock network (mW) SRAMs (mW)   worst static drop
 ============ ========== ================== ============ =================================
-base         141.9      68.5               20.1         VDD 0.22 % (2.61 mV), VSS 0.064 %
-ECO          142.0      68.5               20.1         VDD 0.22 % (2.61 mV), VSS 0.064 %
+base         133.8      60.2               20.1         VDD 0.28 % (3.41 mV), VSS 0.085 %
+ECO          133.9      60.2               20.1         VDD 0.28 % (3.41 mV), VSS 0.086 %
 ============ ========== ================== ============ =================================
 
-The clock network takes 24 mW more than in release 1.0 (44.0 mW), because the 4,096 tag, valid and run-number registers of the cache lookups keep a hold mux instead of a clock gate and are clocked every cycle. Leakage is 0.04 mW at the typical corner. The power is the sign-off run's figure for the workload run on the final netlist at the typical corner, without glitches.
+The clock network takes 16 mW more than in release 1.0 (44.0 mW), because the 4,096 tag, valid and run-number registers of the cache lookups keep a hold mux instead of a clock gate and are clocked every cycle. Leakage is 0.04 mW at the typical corner. The power is the sign-off run's figure for the workload run on the final netlist at the typical corner, without glitches.
 
 Scan
 ----
@@ -98,7 +98,7 @@ func  0       0
 shift 1       1
 ===== ======= =========
 
-Because scan_mode connects the reset ports straight to the flops, both resets must be held high during shift. The chains are stitched by placement. Chains 0 to 7 hold 2,491 or 2,492 flops each and chain 8 holds 776, so a full load takes 2,492 shift cycles, about 125 us at 20 MHz.
+Because scan_mode connects the reset ports straight to the flops, both resets must be held high during shift. The chains are stitched by placement. Chains 0 to 7 hold 2,491 or 2,492 flops each and chain 8 holds 778, so a full load takes 2,492 shift cycles, about 125 us at 20 MHz.
 
 Revisions
 ---------
@@ -121,4 +121,4 @@ SPEF                 extracted parasitics
 SDC                  constraints of the func and shift modes
 ==================== ====================================================
 
-`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the ninth layout were built in the checkout of its make run (commit f2db151) and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner (229 pins), every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.207 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.
+`make handoff` writes these views under build/flow/handoff/ for the base, and `make handoff-eco` under build/eco_flow/handoff/ for the ECO revision. The Liberty models are written one corner a session from the functional constraints without a driving cell on the ports, so the chip's own drivers are not counted twice, and they cover the func mode only. The models carry no on-chip variation derate and no clock uncertainty, because write_timing_model applies neither. Each setup arc is the data delay from the port, less the capturing register's clock latency, plus its setup, with the port at an ideal edge. Against the block's own sign-off with a 5 % derate, the input setup arcs of the sixth layout are up to 0.09 ns optimistic at the fast corner and up to 0.23 ns at the slow corner (ref_rvalid), so the chip must apply its own derate when it times the block from the models. The SPEF files carry the corner's capacitance scale in their unit line (1.12 slow, 1.0 typical, 0.88 fast), as sign-off reads them. The SDC files are written from the committed constraints with the register that the port budgets refer to fixed for the layout. The views of both revisions of the eleventh layout were built in the checkout of its make run (commit a326d01) and read back in fresh sessions. In both, every clock-to-output arc grows from the fast to the slow corner (229 pins), every clk_core setup arc of the models agrees with the layout timed at its own corner within 0.01 ps (215 arcs a corner), and the SDC files time the layout with setup +0.173 ns in the func mode. A setup arc is a data delay less a clock latency, so it need not grow with the corner; on the sixth layout the start input's fell by 0.27 ps from the typical to the slow corner.

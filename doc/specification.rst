@@ -293,7 +293,7 @@ Synthesis gives a clock gate to each group of registers that share an enable. Ea
 
 Insertion delay must be at most 3.0 ns from the clock port to every flop and SRAM clock pin at the slow corner, on both clocks, so that the chip can balance the block with the decoder core and the memory fabric. No buffer or gate of a tree drives more than 8 sinks.
 
-The insertion delay is measured as the network latency from the clock port pin: the port at an ideal edge without a driving cell, no derate, at the slow corner on sign-off's maximum-RC extraction (capacitance scaled by 1.12). This is the latency that the hand-off timing models carry and that the chip balances, while the chip's own clock driver and its on-chip variation margin belong to the chip's timing. The clock tree check prints the figure from the edge ahead of the constraints' driving cell (sg13g2_buf_4) with the 5 % late derate beside it. On the ninth routed layout the two read 3.066 and 3.377 ns at the latest register, and on the tenth 2.632 and 2.902 ns.
+The insertion delay is measured as the network latency from the clock port pin: the port at an ideal edge without a driving cell, no derate, at the slow corner on sign-off's maximum-RC extraction (capacitance scaled by 1.12). This is the latency that the hand-off timing models carry and that the chip balances, while the chip's own clock driver and its on-chip variation margin belong to the chip's timing. The clock tree check prints the figure from the edge ahead of the constraints' driving cell (sg13g2_buf_4) with the 5 % late derate beside it. On the ninth routed layout the two read 3.066 and 3.377 ns at the latest register, on the tenth 2.632 and 2.902 ns, and on the eleventh 2.656 and 2.926 ns.
 
 A clock cell below the trunks (buffer, gate or gate copy) whose loads all lie in one channel is moved to their centre inside the channel once the tree is built, from the leaves up, because the routed net from a cell above a cache pair to registers in its channel ran round the end of the macros at four times its length.
 
