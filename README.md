@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It runs the reset skew check (`make reset-skew`), which forces the flop that a reset reaches first ahead of the others. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`) and that of the supply grid check (`make supply-grid-selftest`), which must fail on a copy of the grid with one strap moved. CI took 37 minutes at commit 71f9552 (fresh clone, empty HOME, beside the DRC of a sign-off run), and 25 minutes at commit 9ed7d70 alone on the machine. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
+It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It runs the reset skew check (`make reset-skew`), which forces the flop that a reset reaches first ahead of the others. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`) and that of the supply grid check (`make supply-grid-selftest`), which must fail on a copy of the grid with one strap moved. CI took 41 minutes at commit 5446407 (fresh clone, empty HOME, beside the flow stages of a make run), and 25 minutes at commit 9ed7d70 alone on the machine. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
 `make signoff` rebuilds the base from the sources to GDS, runs the sign-off command on it (signoff/quiraing_ecu.toml) while the project's own checks of what sign-off does not measure run beside it (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing) and the ECO is made on the routed base, then runs the sign-off command on the ECO (signoff/quiraing_ecu_eco.toml) beside the same own checks on its layout, the check that it added no flop and the check that every shape of the supply nets is the base's (`make supply-grid`), and last builds the hand-off views of both revisions (`make views`). Each sign-off run takes 70 to 100 minutes, mostly DRC, and up to about 25 GB of memory, so the two run in turn and nothing else heavy should run beside them. In the runs of commits d8d0095 and b54f392, which ran them side by side, the kernel stopped the ECO's sign-off run for lack of memory. At commit 33207f0 the base flow took 138 minutes, the base's own checks 6 minutes and the ECO stage 24 minutes on 15 cores, and the whole run 4 hours 53 minutes. At commit 58c5104 the fix stage took 8 minutes and the ECO with its repair stage 50 minutes, beside the base's sign-off. The make target exits with an error while any check fails.
 
