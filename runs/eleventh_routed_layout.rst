@@ -155,6 +155,29 @@ The make run at a326d01 built the views of both revisions after the ECO's sign-o
 
 The abstract has 616 signal pins and 23,622 obstructions on the base, 23,688 on the ECO. The insertion delays at each corner in the integration notes are those of the views' clock_insertion files of the base, which the handoff stage writes.
 
+Repeat from a clean checkout
+----------------------------
+
+Because the run above was started again after each fast-forward, a second `make signoff SIGNOFF_RECORD=--record` was started at 14:44 on 2026-12-29 on a clean checkout of a326d01, in an empty build folder, with no fast-forward and nothing else heavy on the machine except CI of 5446407 for its first 41 minutes. Its checkpoints were compared with the first run's by MD5 as they were written:
+
+=============================== ========== ================================================
+checkpoint                      written    against the first run
+=============================== ========== ================================================
+synthesized netlist             14:46      identical
+scan, floorplan, grid           14:46      identical
+global and detailed placement   14:57      identical
+clock tree                      15:06      identical
+global route                    15:20      identical
+detailed route                  16:00      identical
+routed repair                   18:34      identical (three passes, the same pass summaries)
+fix stage                       18:46      identical
+final database, DEF, netlist    18:50      identical
+final GDS                       18:51      same size; equal except in the date fields of
+                                           the 461 library and structure headers
+=============================== ========== ================================================
+
+The routed repair took 2 hours 34 minutes here, and 2 hours 23 minutes in the first run, beside CI. So the base that the first run signed off is the one that a single run from a clean checkout of a326d01 builds. The base's sign-off and the ECO stage of this run were still running when this record was written, and their results are not in it.
+
 Not checked
 -----------
 
