@@ -176,9 +176,15 @@ final GDS                       18:51      same size; equal except in the date f
                                            the 461 library and structure headers
 =============================== ========== ================================================
 
-The routed repair took 2 hours 34 minutes here, and 2 hours 23 minutes in the first run, beside CI. So the base that the first run signed off is the one that a single run from a clean checkout of a326d01 builds. The base's sign-off and the ECO stage of this run were still running when this record was written, and their results are not in it.
+The routed repair took 2 hours 34 minutes here, and 2 hours 23 minutes in the first run, beside CI. So the base that the first run signed off is the one that a single run from a clean checkout of a326d01 builds. The ECO stage of this run (19:01 to 19:48, beside the base's sign-off) printed the same summary lines as the first run's, the same two loop resizes and the loop at +0.271 ns::
+
+    slew buffers 0, loop cells resized 2, cells added, resized or moved in all 185
+    eco repaired: slow setup 0.173 ns (tns 0.000), hold 0.140 ns (tns 0.000)
+    eco repaired: collision loop setup slow 0.271 ns
+
+The ECO's DEF and netlist are byte for byte the first run's, and its GDS is equal but for header dates. Its final database has the same size as the first run's but differs in 12,254,105 bytes from byte 52,254,750 on, in data that neither DEF nor GDS carries; what they are was not looked into. The base's sign-off of this run was still running when this record was written, and its result is not in it.
 
 Not checked
 -----------
 
-The collision loop's base figure is a timing probe's outside the repository, on the run's final database and the fix stage's extraction. The fix stage's list of port registers is the flow's own and differs from the sign-off command's by 1 on clk_fabric and 14 on clk_core; the sign-off command's clocks check is the measure. The ECO stage has not been run twice on one base.
+The collision loop's base figure is a timing probe's outside the repository, on the run's final database and the fix stage's extraction. The fix stage's list of port registers is the flow's own and differs from the sign-off command's by 1 on clk_fabric and 14 on clk_core; the sign-off command's clocks check is the measure.
