@@ -182,7 +182,11 @@ The routed repair took 2 hours 34 minutes here, and 2 hours 23 minutes in the fi
     eco repaired: slow setup 0.173 ns (tns 0.000), hold 0.140 ns (tns 0.000)
     eco repaired: collision loop setup slow 0.271 ns
 
-The ECO's DEF and netlist are byte for byte the first run's, and its GDS is equal but for header dates. Its final database has the same size as the first run's but differs in 12,254,105 bytes from byte 52,254,750 on, in data that neither DEF nor GDS carries; what they are was not looked into. The base's sign-off of this run was still running when this record was written, and its result is not in it.
+The ECO's DEF and netlist are byte for byte the first run's, and its GDS is equal but for header dates. Its final database has the same size as the first run's but differs in 12,254,105 bytes from byte 52,254,750 on, in data that neither DEF nor GDS carries; what they are was not looked into. The base's sign-off of this run ran from 18:52 to 20:30 and ended::
+
+    SIGNOFF PASS quiraing_ecu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Of its 90 figures, all but the RTL simulation time (3.9 s against 3.2 s) equal the first run's, and its own checks passed as before. The ECO's sign-off of this run had only just started when this record was written, so its result is not in it.
 
 Not checked
 -----------

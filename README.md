@@ -65,7 +65,7 @@ Open: nothing fails on either revision, and signoff/pending is empty. Weaknesses
 - The sign-off command's rtl check proves 66,769 of 66,899 compare points against the RTL on both revisions; the other 130, the compensator's geometry registers, rest on 64 random runs of 20,000 cycles with no difference, as its note says. The check passes, and the synthesized netlist is proved equal to the final one.
 - The ECO stage's repeat in the clean run gave the same DEF, netlist and GDS (but for header dates) as the first run. Its database had the same size, but 12.3 million of its bytes differed, in data that neither DEF nor GDS carries; what they are was not looked into. Detailed routing and the routed repair are shown to repeat at the pinned 14 threads only.
 - The clock insertion files of the hand-off views time their ideal-edge table with the constraints' 5 % late derate, although the script's comment says the table is as the timing model has it. The integration notes give those figures divided by 1.05, which agree with the clock tree check within 1 ps at the slow corner.
-- This release's make run was started again after fast-forwards, as above. A `make signoff SIGNOFF_RECORD=--record` of a clean checkout of a326d01 in an empty build folder, with no fast-forward, built the same base: every checkpoint from synthesis to the final database, DEF and netlist is byte for byte the first run's, and the GDS differs only in its header dates (runs/eleventh_routed_layout.rst, Repeat from a clean checkout). Its sign-off runs had not ended when this README was written.
+- This release's make run was started again after fast-forwards, as above. A `make signoff SIGNOFF_RECORD=--record` of a clean checkout of a326d01 in an empty build folder, with no fast-forward, built the same base: every checkpoint from synthesis to the final database, DEF and netlist is byte for byte the first run's, and the GDS differs only in its header dates (runs/eleventh_routed_layout.rst, Repeat from a clean checkout). That run's sign-off of the base gave SIGNOFF PASS (29 passed) with the same figures as the first run. Its ECO stage built the same ECO layout, and its ECO sign-off had only just started when this README was written.
 - Power: 133.8 mW against 99.9 mW in the fifth layout. The requirements set no power limit, but the 4,096 lookup registers that keep a hold mux instead of a clock gate are for the next round to weigh against a fix at the lookup's enable cone that keeps the gates.
 
 The records of the earlier runs (runs/signoff_first_pass.rst, runs/signoff_second_pass.rst, runs/third_routed_layout.rst to runs/tenth_routed_layout.rst) list what failed before each round of changes.
