@@ -36,7 +36,7 @@ signoff-early: ci-place
 # every level from the sources to GDS, then the project's own checks of what sign-off
 # does not measure beside the whole sign-off run; own misses are printed and fail
 # the target once both have ended
-OWN_CHECKS := clock-tree-report scan-shift reset-x tm2-spacing
+OWN_CHECKS := clock-tree-report scan-shift reset-x tm2-spacing antenna-strict
 
 .PHONY: own-checks signoff-run
 
@@ -91,6 +91,7 @@ own-checks-eco:
 	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO_CHECKS_DIR) NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory tm2-spacing GDS=$(ECO_FLOW_BUILD)/final.gds || failed="$$failed tm2-spacing"; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_FLOW_BUILD)/final.gds ANTENNA_DIR=$(ECO_CHECKS_DIR)/antenna_strict || failed="$$failed antenna-strict"; \
 	$(MAKE) --no-print-directory eco-flops BASE_NETLIST=$(FLOW_BUILD)/final.v ECO_NETLIST=$(ECO_FLOW_BUILD)/final.v || failed="$$failed eco-flops"; \
 	$(MAKE) --no-print-directory supply-grid SUPPLY_BASE=$(FLOW_BUILD)/final.odb SUPPLY_CHANGED=$(ECO_FLOW_BUILD)/final.odb || failed="$$failed supply-grid"; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
@@ -101,7 +102,7 @@ views:
 
 # the mutant proofs get the machine to themselves before the flow starts
 ci:
-	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest wire-bridge-selftest reset-skew
+	$(MAKE) model-check model-replay loop-equivalence loop-equivalence-selftest tm2-spacing-selftest antenna-strict-selftest wire-bridge-selftest reset-skew
 	$(MAKE) signoff-ci
 	$(MAKE) ci-place
 	$(MAKE) signoff-early check-floorplan check-floorplan-selftest supply-grid-selftest reset-x reset-x-selftest

@@ -13,7 +13,7 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_cts.hash
 cts: $(FLOW_BUILD)/7_cts.odb
 
 # global route and antenna repair
-$(FLOW_BUILD)/8_groute.hash: flow-force flow/groute.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/8_groute.hash: flow-force flow/groute.tcl flow/sram_diodes.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/7_cts.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/8_groute.hash
@@ -33,7 +33,7 @@ $(FLOW_BUILD)/9_droute.odb: $(FLOW_BUILD)/9_droute.hash
 droute: $(FLOW_BUILD)/9_droute.odb
 
 # timing repair on extracted parasitics, and the changed nets routed again
-$(FLOW_BUILD)/10_repair.hash: flow-force flow/repair_routed.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/9_droute.odb
+$(FLOW_BUILD)/10_repair.hash: flow-force flow/repair_routed.tcl flow/sram_diodes.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/9_droute.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/10_repair.hash
@@ -43,7 +43,7 @@ $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/10_repair.hash
 repair-routed: $(FLOW_BUILD)/10_repair.odb
 
 # buffers on the nets that the repair's last pass left over a limit
-$(FLOW_BUILD)/10_fix.hash: flow-force flow/fix_routed.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/10_repair.odb
+$(FLOW_BUILD)/10_fix.hash: flow-force flow/fix_routed.tcl flow/sram_diodes.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(FLOW_BUILD)/10_repair.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/10_fix.odb: $(FLOW_BUILD)/10_fix.hash
@@ -53,7 +53,7 @@ $(FLOW_BUILD)/10_fix.odb: $(FLOW_BUILD)/10_fix.hash
 fix-routed: $(FLOW_BUILD)/10_fix.odb
 
 # fill, final views and GDS
-$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl flow/wire_bridge.tcl flow/bridge_check.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_fix.odb
+$(FLOW_BUILD)/final.hash: flow-force flow/finish.tcl flow/sram_diodes.tcl flow/wire_bridge.tcl flow/bridge_check.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/10_fix.odb
 	$(content_hash)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.hash

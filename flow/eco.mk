@@ -21,7 +21,7 @@ eco-netlist: $(ECO_NETLIST)
 # ECO_STOP=groute stops ahead of detailed routing with the timing at global route.
 # The tool reads its script line by line as the run goes, and an edit made
 # meanwhile shifts what it reads next, so it runs a copy.
-$(ECO_BUILD)/final.gds: flow/eco.tcl flow/eco_repair.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(BASE_BUILD)/final.odb $(ECO_NETLIST)
+$(ECO_BUILD)/final.gds: flow/eco.tcl flow/eco_repair.tcl flow/sram_diodes.tcl $(BACKEND_SETTINGS) $(FLOW_SDC) $(BASE_BUILD)/final.odb $(ECO_NETLIST)
 	@mkdir -p $(ECO_LOGS)
 	cp flow/eco.tcl $(ECO_BUILD)/eco.tcl
 	$(ECO_ENV) openroad -no_init -threads $(ECO_THREADS) -exit $(ECO_BUILD)/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/parasitics.tcl
+source flow/sram_diodes.tcl
 
 # band word fields
 set vector_bits {0 1 2 3 4 5 6 7 8 9 10 11 12 23 24 25 26 27 28 29 30 31}
@@ -496,6 +497,16 @@ dict for {bank info} $banks {
   $force_pin disconnect
   $force_pin connect $out_net
 }
+
+# a new cell between an SRAM and its neighbours gets its own diode
+# (flow/sram_diodes.tcl), legalised and routed with the new cells
+set sram_diode_cells [sram_diodes]
+global_connect
+foreach diode $sram_diode_cells {
+  lappend new_cells $diode
+  lappend touched_nets [[$diode findITerm $sram_diode_pin] getNet]
+}
+lappend summary "sram diodes added [llength $sram_diode_cells]"
 
 # new cells are legalised, every other cell stays put
 set held {}

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/parasitics.tcl
+source flow/sram_diodes.tcl
 
 set cell_budget 200
 set loop_slack_limit 0.0
@@ -199,6 +200,15 @@ dict for {name net} $over_nets {
   set buffer [[[lindex $loads 0] getNet] getFirstOutput]
   lappend buffers [$buffer getInst]
   lappend touched_nets $net [[lindex $loads 0] getNet]
+}
+
+# a new buffer between an SRAM and its neighbours gets its own diode
+# (flow/sram_diodes.tcl), legalised and routed with the buffers
+set sram_diode_cells [sram_diodes]
+global_connect
+foreach diode $sram_diode_cells {
+  lappend buffers $diode
+  lappend touched_nets [[$diode findITerm $sram_diode_pin] getNet]
 }
 
 # only the new buffers and the resized cells are legalised

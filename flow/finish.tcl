@@ -7,6 +7,16 @@ set_thread_count $thread_count
 
 read_db $build/10_fix.odb
 
+# the SRAM pins and SRAM-driven cell inputs without a diode beside them, which
+# the stages before have placed (flow/sram_diodes.tcl)
+source flow/sram_diodes.tcl
+set file [open $reports/finish_sram_diodes.txt w]
+puts $file [sram_diode_summary final]
+foreach iterm [sram_diode_missing [ord::get_db_block]] {
+  puts $file "  without a diode: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+close $file
+
 # Every load pin on its net's RC tree: the fix stage's extraction is read back
 # and each pin that it leaves off gets a bridge (flow/wire_bridge.tcl), then the
 # extraction is made again and must leave none.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/parasitics.tcl
+source flow/sram_diodes.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -242,6 +243,16 @@ if {[dict size $over_nets] || [llength $port_pads]} {
     lappend summary [format "port register %s: clock %.3f ns, mean %.3f ns, %d delay cells, %.3f ns timed without the new wires" \
       $name $before $mean $step [lindex [clock_arrival $pin] 0]]
   }
+
+  # a new buffer between an SRAM and its neighbours gets its own diode
+  # (flow/sram_diodes.tcl), legalised and routed with the buffers
+  set sram_diode_cells [sram_diodes]
+  global_connect
+  foreach diode $sram_diode_cells {
+    lappend buffers $diode
+    lappend touched_nets [[$diode findITerm $sram_diode_pin] getNet]
+  }
+  lappend summary "sram diodes added [llength $sram_diode_cells]"
 
   # only the new buffers are legalised
   set held {}

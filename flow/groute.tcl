@@ -29,6 +29,23 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# diodes beside the SRAMs' pins and the gates that they drive, placed before the
+# first route so that every route joins them (flow/sram_diodes.tcl), and again
+# where legalising took one out of reach
+source flow/sram_diodes.tcl
+set sram_diode_lines {}
+for {set round 1} {$round <= 3} {incr round} {
+  set sram_diode_cells [sram_diodes]
+  lappend sram_diode_lines "before global route, round $round: sram diodes added [llength $sram_diode_cells]"
+  if {![llength $sram_diode_cells]} {
+    break
+  }
+  global_connect
+  detailed_placement
+}
+check_placement
+lappend sram_diode_lines [sram_diode_summary "before global route"]
+
 # a congested result is kept with its map, and the stage then fails
 set congestion_report $reports/groute_congestion.rpt
 file delete $congestion_report
@@ -45,8 +62,12 @@ set groute_setup_margin 0.0
 
 # repair on global-route parasitics: slew and capacitance first, then setup and
 # hold at both corners; each round legalises and reroutes only the nets it moved
-proc reroute_moved {name} {
+proc reroute_moved {name {add_sram_diodes 0}} {
   global_route -start_incremental
+  if {$add_sram_diodes} {
+    set ::sram_diode_cells [sram_diodes]
+    global_connect
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/groute_congestion_$name.rpt
   if {[file exists $::reports/groute_congestion_$name.rpt] && [file size $::reports/groute_congestion_$name.rpt] > 0} {
@@ -69,7 +90,11 @@ reroute_moved repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
-reroute_moved repair_timing
+# a repair buffer between an SRAM and its neighbours gets its own diode, inside
+# the incremental route that legalises the repair
+reroute_moved repair_timing 1
+lappend sram_diode_lines "after repair: sram diodes added [llength $sram_diode_cells]" \
+  [sram_diode_summary "after repair"]
 
 repair_antennas $antenna_diode -iterations $antenna_iterations
 check_placement
@@ -85,6 +110,7 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
 }
+puts $file [join $sram_diode_lines \n]
 close $file
 report_checks -path_delay max -scenes slow -format full_clock_expanded > $reports/groute_setup.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded > $reports/groute_hold.txt

@@ -22,6 +22,7 @@ set_clock_rc $clock_wire_layers
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
   -clock [lindex $clock_wire_layers 0]-[lindex $clock_wire_layers end]
+source flow/sram_diodes.tcl
 
 define_process_corner -ext_model_index 0 X
 
@@ -175,6 +176,11 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
     unset_dont_touch [get_cells [$inst getName]]
   }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
+  # a repair buffer between an SRAM and its neighbours gets its own diode
+  # (flow/sram_diodes.tcl); the new diodes are legalised with the new buffers
+  set sram_diode_cells [sram_diodes]
+  global_connect
+  lappend summary "pass $pass: sram diodes added [llength $sram_diode_cells]"
   set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -174,3 +174,30 @@ supply-grid-selftest: $(FLOW_BUILD)/4_pdn.odb
 	  echo "the supply grid check passed a moved strap"; exit 1; fi
 	@grep -E '^(missing|added|SUPPLY-GRID)' $(SUPPLY_GRID_DIR)/shifted_strap.log
 	@echo "supply-grid failed on the moved strap, as expected"
+
+# cumulative antenna ratios of a GDS with the macros' metal and gates inside,
+# where a driver or diode protects a net only from the layer that joins it
+# (scripts/check_antenna_strict.py); about half an hour on the block
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
+ANTENNA_DIR ?= $(CHECKS_DIR)/antenna_strict
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-strict antenna-strict-selftest
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_DIR)
+	python3 scripts/check_antenna_strict.py $(ANTENNA_GDS) quiraing_ecu $(ANTENNA_DIR) $(ANTENNA_THREADS) \
+	  > $(ANTENNA_DIR)/check.log 2>&1; status=$$?; cat $(ANTENNA_DIR)/check.log; exit $$status
+
+# a gate whose Metal4 wire meets its diffusion only on Metal5 must fail, and the
+# same with the diffusion joined on Metal1 must pass (tests/antenna_cases.py)
+antenna-strict-selftest:
+	@mkdir -p $(CHECKS_DIR)/antenna_selftest
+	$(KLAYOUT_PYTHON) tests/antenna_cases.py $(CHECKS_DIR)/antenna_selftest
+	@if python3 scripts/check_antenna_strict.py $(CHECKS_DIR)/antenna_selftest/bad.gds case \
+	  $(CHECKS_DIR)/antenna_selftest/bad 2 > $(CHECKS_DIR)/antenna_selftest/bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/antenna_selftest/bad.log; echo "the antenna check passed a gate joined to its diffusion on Metal5"; exit 1; fi
+	@grep -q '^  Ant.b_Metal4 ratio 934.2 ' $(CHECKS_DIR)/antenna_selftest/bad.log || \
+	  { cat $(CHECKS_DIR)/antenna_selftest/bad.log; echo "the antenna check failed without the Metal4 fault"; exit 1; }
+	python3 scripts/check_antenna_strict.py $(CHECKS_DIR)/antenna_selftest/good.gds case $(CHECKS_DIR)/antenna_selftest/good 2
+	@echo "antenna-strict failed on the gate joined on Metal5 (ratio 934.2 on Metal4) and passed it joined on Metal1, as expected"
