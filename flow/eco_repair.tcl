@@ -20,9 +20,17 @@ set_thread_count $::env(ECO_THREADS)
 # the inverter that drives bank 7's B_ADDR[2] from 75 to 87 fF, and the pin went
 # from 0.657 to 0.703 ns of slew against 0.595. The stage therefore reads the
 # change's own extraction, and every net with a load over its slew limit or a
-# driver over its capacitance limit gets a strong buffer at its driver. The
-# layout is read as written ahead of that extraction, so that only the nets
-# touched here are routed again.
+# driver over its capacitance limit gets a strong buffer. The layout is read as
+# written ahead of that extraction, so that only the nets touched here are
+# routed again.
+#
+# Where the net's loads include SRAM inputs, the buffer drives only those pins
+# and stands in front of them, outside the macro's clearance: a buffer at the
+# driver makes the path into the SRAM faster, and the SRAMs' data and address
+# pins need 0.92 ns of hold at the slow corner against a clock that reaches
+# them about 0.3 ns before their registers'. Other nets get the buffer at
+# their driver. The stage fails if setup or hold at either
+# corner, or a pin's slew or capacitance, is missed after its route.
 #
 # The change's gates lie between the stored word and the compare gate, and their
 # wires are first seen on this extraction: on the eleventh layout the change read
@@ -66,6 +74,27 @@ proc check_loop {} {
   set slack [loop_slack]
   if {$slack < $::loop_slack_limit} {
     error [format "collision loop setup slack %.3f ns is under %.3f ns" $slack $::loop_slack_limit]
+  }
+}
+
+# setup and hold at both corners, slew and capacitance, on the extraction read last
+proc check_closure {} {
+  set missed {}
+  foreach corner {slow fast} {
+    foreach {kind check} {setup max hold min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene $corner $check]]
+      if {$slack < 0.0} {
+        lappend missed [format "%s %s %.3f ns" $corner $kind $slack]
+      }
+    }
+  }
+  set slew_over [sta::max_slew_violation_count]
+  set capacitance_over [sta::max_capacitance_violation_count]
+  if {$slew_over > 0 || $capacitance_over > 0} {
+    lappend missed "$slew_over slew and $capacitance_over capacitance pins over their limits"
+  }
+  if {[llength $missed]} {
+    error "the ECO misses [join $missed {, }]"
   }
 }
 
@@ -147,6 +176,7 @@ close $file
 if {![dict size $over_nets] && ![llength $loop_resizes]} {
   puts "no slew or capacitance pin over its limit and the loop met after the change"
   check_loop
+  check_closure
   exit
 }
 
@@ -166,6 +196,7 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set touched_nets {}
 set buffers {}
+set sram_buffers 0
 set resized {}
 foreach entry $loop_resizes {
   lassign $entry name master target
@@ -187,14 +218,35 @@ dict for {name net} $over_nets {
     error "net $name over its limit is a clock net, which the change keeps"
   }
   set loads {}
+  set sram_loads {}
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && [$iterm isInputSignal]} {
       lappend loads $iterm
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_loads $iterm
+      }
     }
   }
-  set box [$driver getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[llength $sram_loads]} {
+    # in front of the first SRAM pin, just outside the clearance on the pin's edge
+    set loads $sram_loads
+    lassign [sram_diode_centre [lindex $sram_loads 0]] px py
+    set macro_box [[[lindex $sram_loads 0] getInst] getBBox]
+    set clearance [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set buffer_height [[$db findMaster $slew_buffer] getHeight]
+    if {abs($py - [$macro_box yMin]) <= abs([$macro_box yMax] - $py)} {
+      set py [expr {[$macro_box yMin] - $clearance - $buffer_height / 2}]
+    } else {
+      set py [expr {[$macro_box yMax] + $clearance + $buffer_height / 2}]
+    }
+    set x [expr {double($px) / $dbu}]
+    set y [expr {double($py) / $dbu}]
+    incr sram_buffers
+  } else {
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
   insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $slew_buffer \
     -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
   set buffer [[[lindex $loads 0] getNet] getFirstOutput]
@@ -300,7 +352,7 @@ foreach line [split [exec cat $reports/eco_repair_stream.log] \n] {
 }
 
 extract_corners final
-set summary [list "slew buffers [llength $buffers], loop cells resized [llength $resized], cells added, resized or moved in all [llength $changed]"]
+set summary [list "slew buffers [expr {[llength $buffers] - [llength $sram_diode_cells]}] ($sram_buffers in front of SRAM pins), sram diodes [llength $sram_diode_cells], loop cells resized [llength $resized], cells added, resized or moved in all [llength $changed]"]
 foreach corner {slow fast} {
   lappend summary [format "eco repaired: %s setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f)" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
@@ -315,5 +367,8 @@ puts $file [join $summary \n]
 close $file
 puts [join $summary \n]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_repair_violators_after.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format full_clock_expanded > $reports/eco_repair_hold_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $reports/eco_repair_hold_fast.txt
 
 check_loop
+check_closure
