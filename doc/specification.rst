@@ -332,9 +332,9 @@ north middle, between the bank columns      projector central logic, hole filler
 
 In a facing pair the lower macro is mirrored so that its pins face up and the upper one keeps its pins down, with an 80 um channel between the two pin edges. Mirroring keeps the supply pins vertical (Power grid). A cache pair is 784.48 wide and 2 x 191.34 + 80 = 463 um tall. Four banks and the two channels of a column take 4 x 219.77 + 2 x 80 = 1,039 um, and with the spacing between its pairs the column is about 1,060 um tall. Each bank's loop logic, hold cells and spare gates are placed in its channel at the bank's pins. The two line buffers are placed one above the other, because side by side (1,406 um) they are wider than the 1,368 um between the bank columns.
 
-A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The routed repair runs in up to three passes, each from the extraction of the one before and each routing every signal net again, until setup and hold are met and no pin is over its slew or capacitance limit at the slow or fast corner. A pass that met timing on the seventh layout still left four SRAM address pins over the slew limit in its new route. A fix stage after the repair therefore reads the last pass's extraction and gives each net that is still over a limit an sg13g2_buf_8 at its driver, and each early port register a delay cell at its clock pin (Clock tree), routing only those nets again. On the twelfth layout that was no net and three registers. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
+A cache pair's channel opens only at its two ends, so a net from the channel to a cell above the upper macro runs round the macro. In the second sign-off run such nets of the tag and window logic reached 258 fF behind an o21ai_1 and made the worst setup path. Keeping the cache logic off the space above the pairs during global placement packed the south middle to 69 % cell density, and global route then overflowed when hold buffers were added, also with the 300 um next to each pair's inner end left open. The cache logic is therefore placed freely. The flow repairs those nets on global-route and extracted parasitics, which see the route round the macro, and the clock tree buffers of registers in a channel are moved into the channel (Clock tree). The resizer judges a net by a Steiner tree that crosses the macro, so after detailed routing every net whose extracted slew at the slow corner is over 2.0 ns gets a sg13g2_buf_8 at its driver before the routed repair; in the fifth sign-off run 113 pins of such nets were over the 2.51 ns limit. The routed repair runs in up to three passes, each from the extraction of the one before and each routing every signal net again, until setup and hold are met and no pin is over its slew or capacitance limit at the slow or fast corner. A pass that met timing on the seventh layout still left four SRAM address pins over the slew limit in its new route. A fix stage after the repair therefore reads the last pass's extraction and gives each net that is still over a limit an sg13g2_buf_8 at its driver, and each early port register a delay cell at its clock pin (Clock tree), routing only those nets again. On the eleventh layout that was one net, to bank 0's B_ADDR[3], and three registers. The router reaches the SRAM pins, which lie off its track grid, with short access jogs, and where a jog starts in the middle of another path of the wire the extraction can leave the jog and its pin off the net's RC tree (one tie input of a line buffer in the sixth layout, which LVS found connected). The finish stage adds a path of the same geometry from a junction of the net to each such pin and extracts the result again, which must leave no pin off.
 
-An SRAM's abstract does not carry the wire inside the macro, which adds to the cumulative antenna ratio of every net at an input pin against the technology LEF's limit of 200, and check_antennas, which reads the abstracts, does not count it. A net's metal is also protected only by a driver or diode that lower metal already joins. So that every net at an SRAM's edge joins a diode on its lowest layers, whatever path its route takes, the flow places an sg13g2_antennanp beside each SRAM input on a net that logic or the clock tree drives, just outside the macro's clearance in front of the pin, and beside each cell input on a net that an SRAM output drives. Inputs on constant nets get none, since the diffusion of the tie cell, or of the buffer after it, joins their wire on Metal1. The diodes are placed before global routing, in up to three rounds each followed by legalisation, and again in each later stage that adds cells: each pass of the routed repair, the fix stage, the ECO stage and the ECO's repair stage. A diode on the net within 40 um of the pin in x and in y counts as beside it, and a net whose driving cell is at Liberty's fanout limit of 8 gets no new one. The global route and finish stages report the pins without a diode beside them (build/flow/reports/groute.txt and finish_sram_diodes.txt). The project's strict antenna check (make antenna-strict) runs the kit's antenna deck on the final GDS, the macros' metal included, with a driver or diode counted only from the layer that joins it. A gate over the ratio of 200 by at most 220 may stand and is listed; any other rule item fails the check.
+An SRAM's abstract does not carry the wire inside the macro, which adds to the cumulative antenna ratio of every net at an input pin against the technology LEF's limit of 200, and check_antennas, which reads the abstracts, does not count it. A net's metal is also protected only by a driver or diode that lower metal already joins. So that every net at an SRAM's edge joins a diode on its lowest layers, whatever path its route takes, the flow places an sg13g2_antennanp beside each SRAM input on a net that logic or the clock tree drives, just outside the macro's clearance in front of the pin, and beside each cell input on a net that an SRAM output drives. Inputs on constant nets get none, since the diffusion of the tie cell, or of the buffer after it, joins their wire on Metal1. The diodes are placed before global routing, in up to three rounds each followed by legalisation, and again in each later stage that adds cells: each pass of the routed repair, the fix stage, the ECO stage and the ECO's repair stage. A diode on the net within 40 um of the pin in x and in y counts as beside it, and a net whose driving cell is at Liberty's fanout limit of 8 gets no new one. The global route and finish stages report the pins without a diode beside them (build/flow/reports/groute.txt and finish_sram_diodes.txt). The project's strict antenna check (make antenna-strict) runs the kit's antenna deck on the final GDS, the macros' metal included, with a driver or diode counted only from the layer that joins it. A gate over the ratio of 200 by at most 220 may stand and is listed; any other rule item fails the check. The eleventh layout, the last one finished, was laid out before the flow placed these diodes, and its GDS, on both revisions, has two nets over the limit at bank 5's A_ADDR[7] and A_ADDR[6] (246 and 233 on Metal4).
 
 Every channel between macros is at least 80 um wide, because narrower ones failed global route on this kit. On each side the stack of cache pair, free edge and bank column needs 463 + 300 + 1,060 = 1,823 um, which the planned core height of 1,826 um would barely have held. The core of 2,184.8 um leaves 663 um of the west edge free of macros for the 118 west pins.
 

@@ -36,6 +36,7 @@ tree trial r1         1f519fb+  routed repair  +0.209       0            +0.086 
 tree trial r3         a54e926+  routed repair  +0.300       0            +0.124 / +0.046         0          not run 3.70          clock_tree_trials.rst
 tenth routed layout   33207f0   sign-off       +0.300       0            met / met               0          pass    3.70          tenth_routed_layout.rst
 eleventh layout       58c5104+  sign-off       +0.173       0            met / met               0          pass    3.69          eleventh_routed_layout.rst
+twelfth, first build  fcb1a06+  sign-off, base +0.151       0            met / met               0          pass    3.69          twelfth_routed_layout.rst
 ===================== ========= ============== ============ ============ ======================= ========== ======= ============= ================================
 
-The ECO trials on the routed bases are recorded in eco_trials.rst: on the second layout 240 and then 189 cells with the loop at -1.325 and -0.549 ns, on the third layout (commit e717761) 176 cells with the loop at +0.405 ns. Global route rows give the figures before repair where the stage failed; the row of 5f95690 gives the tree stage's, since its first global route ended with overflow after 71 minutes, on the tie nets at the SRAM pin rows. The row marked da7d818+ ran that commit's scripts with the 300 um next to each pair's inner end left open, a variant that was not committed. The fourth and fifth routed rows are whole `make signoff` runs from a clean checkout, each of which also made the ECO on its layout (fourth_routed_layout.rst, fifth_routed_layout.rst). The sixth routed row is the `make signoff` of a clean checkout of commit 6508fff through the routed repair, with the finish stage and the sign-off run made again in the same checkout at commit 2d70088 (sixth_routed_layout.rst); the rows marked 6508fff and b54f392+ before it are its trials, the second on the fifth layout's detailed route. The seventh routed row is one `make signoff` from an empty build folder, started at 33432f6 and fast-forwarded during placement to 9ccde83, which changed only the hand-off check (seventh_routed_layout.rst); the row of 0c444ef is its trial from the same placement, signed off only for electrical, clocks and slack, and the row marked 3c1469f+ a one-pass probe of the buffering rule on that trial's repaired layout. The row of e33522f is the ECO made on that trial's layout with the step that buffers the nets over their limits after the change, signed off for electrical, clocks, slack and frozen. The eighth routed row is one `make signoff` from an empty build folder, started at 1d8dc7b and fast-forwarded during the routed repair to e33522f and before the ECO's sign-off to 0ea0224, neither of which changed a base stage (eighth_routed_layout.rst). The ninth routed row is one `make signoff` from an empty build folder at commit f2db151, without a fast-forward, whose sign-off runs gave SIGNOFF PASS for the base and for the ECO revision (ninth_routed_layout.rst). The two tree trial rows rebuilt the tree on the ninth layout's placement: r1 with an uncommitted step of the tree from the data flow (gate copies for regions, the tool's trees below the inferred gates), r3 with the tree of a54e926 and the routed repair of 915542d (clock_tree_trials.rst). The tenth routed row is one `make signoff` from an empty build folder at commit 33207f0, without a fast-forward, the release run of release 1.2, whose base repeated trial r3's byte for byte (tenth_routed_layout.rst). The eleventh layout row, marked 58c5104+, is one `make signoff` in one build folder, empty at its start on commit d17682c, fast-forwarded during the routed repair to e6a9ea1 and after it to 47b0a55 and 58c5104, and gone on from the fix stage each time; it is the release run of release 1.3 (eleventh_routed_layout.rst). runs/signoff.csv holds the figures of both sign-off runs of the tenth row, written by the sign-off command (`make signoff SIGNOFF_RECORD=--record`). The eleventh row's runs wrote theirs into the run's checkout, which was not kept; the same figures are in eleventh_routed_layout.rst and the README. The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.
+The ECO trials on the routed bases are recorded in eco_trials.rst: on the second layout 240 and then 189 cells with the loop at -1.325 and -0.549 ns, on the third layout (commit e717761) 176 cells with the loop at +0.405 ns. Global route rows give the figures before repair where the stage failed; the row of 5f95690 gives the tree stage's, since its first global route ended with overflow after 71 minutes, on the tie nets at the SRAM pin rows. The row marked da7d818+ ran that commit's scripts with the 300 um next to each pair's inner end left open, a variant that was not committed. The fourth and fifth routed rows are whole `make signoff` runs from a clean checkout, each of which also made the ECO on its layout (fourth_routed_layout.rst, fifth_routed_layout.rst). The sixth routed row is the `make signoff` of a clean checkout of commit 6508fff through the routed repair, with the finish stage and the sign-off run made again in the same checkout at commit 2d70088 (sixth_routed_layout.rst); the rows marked 6508fff and b54f392+ before it are its trials, the second on the fifth layout's detailed route. The seventh routed row is one `make signoff` from an empty build folder, started at 33432f6 and fast-forwarded during placement to 9ccde83, which changed only the hand-off check (seventh_routed_layout.rst); the row of 0c444ef is its trial from the same placement, signed off only for electrical, clocks and slack, and the row marked 3c1469f+ a one-pass probe of the buffering rule on that trial's repaired layout. The row of e33522f is the ECO made on that trial's layout with the step that buffers the nets over their limits after the change, signed off for electrical, clocks, slack and frozen. The eighth routed row is one `make signoff` from an empty build folder, started at 1d8dc7b and fast-forwarded during the routed repair to e33522f and before the ECO's sign-off to 0ea0224, neither of which changed a base stage (eighth_routed_layout.rst). The ninth routed row is one `make signoff` from an empty build folder at commit f2db151, without a fast-forward, whose sign-off runs gave SIGNOFF PASS for the base and for the ECO revision (ninth_routed_layout.rst). The two tree trial rows rebuilt the tree on the ninth layout's placement: r1 with an uncommitted step of the tree from the data flow (gate copies for regions, the tool's trees below the inferred gates), r3 with the tree of a54e926 and the routed repair of 915542d (clock_tree_trials.rst). The tenth routed row is one `make signoff` from an empty build folder at commit 33207f0, without a fast-forward, the release run of release 1.2, whose base repeated trial r3's byte for byte (tenth_routed_layout.rst). The eleventh layout row, marked 58c5104+, is one `make signoff` in one build folder, empty at its start on commit d17682c, fast-forwarded during the routed repair to e6a9ea1 and after it to 47b0a55 and 58c5104, and gone on from the fix stage each time; it is the release run of release 1.3 (eleventh_routed_layout.rst). runs/signoff.csv holds the figures of both sign-off runs of the tenth row, written by the sign-off command (`make signoff SIGNOFF_RECORD=--record`). The eleventh row's runs wrote theirs into the run's checkout, which was not kept; the same figures are in eleventh_routed_layout.rst and the README. The row of the twelfth layout's first build, marked fcb1a06+, is one make run in one build folder, started at a388cbd's tree stage and fast-forwarded to fcb1a06 before global route; its base was signed off, and its ECO's sign-off was cut short by a change of machine, which took the build folder (twelfth_routed_layout.rst). The register naming that the sign-off rtl check needs is in rtl_register_names.rst. The cache replay, which sized the compensator's caches before their RTL, is recorded in cache_replay.rst. The power grid's strap choice is in pdn_rail_straps.rst and the SRAM Liberty fault in sram_max_capacitance.rst.

@@ -20,8 +20,8 @@ gds = "$eco/final.gds"
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["place29804", "place29805", "place29806", "place29808"]
-reason = "On the twelfth layout the ECO stage resized these four buffers of the collision loop (sg13g2_buf_1 to sg13g2_buf_4) ahead of its route, and the legaliser moved each by 2.9 to 15.4 um, flipping two, since their neighbours left no room at their origins. The specification counts resized and moved standard cells in the ECO's budget of 200 and freezes the floorplan, macros, power grid and clock tree, which this check still holds whole."
+except = ["place37797", "place37798"]
+reason = "On the eleventh layout the ECO's repair stage resized these two buffers of bank 2's collision loop (sg13g2_buf_1 to sg13g2_buf_4), and the legaliser shifted each by 1.92 um in its row, since its neighbours left no room at its origin. The specification counts resized and moved standard cells in the ECO's budget of 200 and freezes the floorplan, macros, power grid and clock tree, which this check still holds whole."
 
 # change budget of the ECO
 [[goal]]
