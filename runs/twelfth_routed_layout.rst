@@ -4,7 +4,7 @@ Twelfth routed layout
 This layout carries the antenna diodes at the SRAMs (specification, Floorplan): an sg13g2_antennanp beside each SRAM input on a net that logic or the clock tree drives, and beside each cell input that an SRAM output drives. It is not finished: neither revision has yet been signed off in one build, and no hand-off view of it has been built. The eleventh layout (release 1.3, a388cbd) stays the last finished one. This record gives what two builds of the twelfth layout have read so far.
 
 - The first build ran on 2026-12-30 in one build folder that was empty when `make cts` started at 14:20 on a clean checkout of a388cbd. The checkout was fast-forwarded to fcb1a06, which adds the diodes and the strict antenna check, before any stage after the clock tree ran, and `make signoff SIGNOFF_RECORD=--record` went on in the same build folder at 14:59. fcb1a06 changed no input of the stages up to the clock tree, so every stage of the base ran once, from the files of fcb1a06. The base was signed off, the ECO stage was made three times on it (the last with the repair stage of 62735bb), and the ECO's sign-off had passed every check up to its DRC when the machine was replaced. The build folder went with it.
-- The second build is one `make signoff SIGNOFF_RECORD=--record` of a clean checkout of 62735bb in an empty build folder, started at 06:33 on 2026-12-31 on the new machine. The flow scripts of 62735bb are those of fcb1a06 but for the ECO's repair stage. Its stages through detailed routing read the same figures as the first build's (below); the routed repair was running when this record was written.
+- The second build is one `make signoff SIGNOFF_RECORD=--record` of a clean checkout of 62735bb in an empty build folder, started at 06:33 on 2026-12-31 on the new machine. The flow scripts of 62735bb are those of fcb1a06 but for the ECO's repair stage. Its stages through detailed routing read the same figures as the first build's (below); its routed repair was in its second pass when this record was written, and the session's time was too short for the finish stage and both sign-off runs to follow.
 
 Stages of the base
 ------------------
@@ -44,7 +44,7 @@ In the first build, the one pin left without a diode after the global route's re
 
 The first build's global route had no overflow (Metal2 43 %, Metal3 38 % of their resources). Its routed repair met timing in two passes (1 hour 19 minutes on the earlier machine), where the eleventh layout took three, and its second pass left no antenna violation of check_antennas. Its fix stage found no net over a limit and padded three port registers: write_phase on clk_fabric and the two core reset synchronizer stages on clk_core, as on the eleventh layout. The collision loop read +2.244 ns on its final database with the fix stage's slow extraction (bank 3's wr_q[0]), against the 1.0 ns that the ECO needs; this is a timing probe outside the repository.
 
-On the new machine the second build's detailed routing took about 2 hours 30 minutes (the first build's, about 1 hour), with the eleventh layout's rebuild (below) routing beside it on 7 of the 15 cores.
+The second build's stages took longer on the new machine: synthesis to the clock tree 36 minutes (06:33 to 07:09), global route 16 minutes, detailed routing 2 hours 16 minutes (07:25 to 09:41) and the routed repair's first pass 2 hours 34 minutes (09:45 to 12:19), against 1 hour 19 minutes for the first build's whole routed repair. Until 11:05 the eleventh layout's rebuild (below) ran beside it, each make run held to its own cores, 8 and 7 of the 15, while detailed routing and the routed repair run 14 threads in each; from 11:05 the second build had all 15. The routed repair's second pass was routing again at 13:17, when this record was written.
 
 First build: clock tree and base sign-off
 ------------------------------------------

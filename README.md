@@ -104,6 +104,6 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the loop's equivalence proof, the sign-off command on the sources (lock, design, bench, coverage, mutants), the flow through placement, the sign-off command's early check on the placed database, and the floorplan check. For the ECO revision it runs the sign-off command's lock, design and bench groups on the patched sources, the testbench's tie cases on the base, the early check on the ECO's synthesized netlist, and the check that the ECO adds no flop, with its self-test. It runs the reset skew check (`make reset-skew`), which forces the flop that a reset reaches first ahead of the others. It also runs the self-test of the finish stage's reading of the parasitic annotation report (`make wire-bridge-selftest`), that of the supply grid check (`make supply-grid-selftest`), which must fail on a copy of the grid with one strap moved, and that of the strict antenna check (`make antenna-strict-selftest`), which must fail on a small layout whose gate reaches a diffusion only through Metal5 (ratio 934 on Metal4) and pass on the same layout with the diffusion joined at Metal1. CI took 31 minutes at commit fcb1a06 (fresh clone, empty HOME, beside the routed stages of a make run), 41 minutes at commit 5446407 in the same conditions, and 25 minutes at commit 9ed7d70 alone on the machine. `make bench` runs the testbench alone, and `make place` the flow through detailed placement.
 
-`make signoff` rebuilds the base from the sources to GDS, runs the sign-off command on it (signoff/quiraing_ecu.toml) while the project's own checks of what sign-off does not measure run beside it (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing, and the strict antenna check of the GDS with the SRAMs' own metal, `make antenna-strict`, which takes about 35 minutes and 5.3 GB) and the ECO is made on the routed base, then runs the sign-off command on the ECO (signoff/quiraing_ecu_eco.toml) beside the same own checks on its layout, the check that it added no flop and the check that every shape of the supply nets is the base's (`make supply-grid`), and last builds the hand-off views of both revisions (`make views`). Each sign-off run takes 70 to 100 minutes, mostly DRC, and up to about 25 GB of memory, so the two run in turn and nothing else heavy should run beside them. In the runs of commits d8d0095 and b54f392, which ran them side by side, the kernel stopped the ECO's sign-off run for lack of memory. At commit 33207f0 the base flow took 138 minutes, the base's own checks 6 minutes and the ECO stage 24 minutes on 15 cores, and the whole run 4 hours 53 minutes. At commit 58c5104 the fix stage took 8 minutes and the ECO with its repair stage 50 minutes, beside the base's sign-off. At commit fcb1a06 the base flow took 2 hours 49 minutes, from synthesis at 14:20 to the GDS at 17:09, of which the routed repair took 1 hour 19 minutes, and the ECO stage with the repair stage of 62735bb 39 minutes. The make target exits with an error while any check fails.
+`make signoff` rebuilds the base from the sources to GDS, runs the sign-off command on it (signoff/quiraing_ecu.toml) while the project's own checks of what sign-off does not measure run beside it (clock insertion delay and skew, scan shift through every chain, the four-state reset check on the final netlist, TopMetal2 spacing, and the strict antenna check of the GDS with the SRAMs' own metal, `make antenna-strict`, which takes about 35 minutes and 5.3 GB) and the ECO is made on the routed base, then runs the sign-off command on the ECO (signoff/quiraing_ecu_eco.toml) beside the same own checks on its layout, the check that it added no flop and the check that every shape of the supply nets is the base's (`make supply-grid`), and last builds the hand-off views of both revisions (`make views`). Each sign-off run takes 70 to 100 minutes, mostly DRC, and up to about 25 GB of memory, so the two run in turn and nothing else heavy should run beside them. In the runs of commits d8d0095 and b54f392, which ran them side by side, the kernel stopped the ECO's sign-off run for lack of memory. At commit 33207f0 the base flow took 138 minutes, the base's own checks 6 minutes and the ECO stage 24 minutes on 15 cores, and the whole run 4 hours 53 minutes. At commit 58c5104 the fix stage took 8 minutes and the ECO with its repair stage 50 minutes, beside the base's sign-off. At commit fcb1a06 the base flow took 2 hours 49 minutes, from synthesis at 14:20 to the GDS at 17:09, of which the routed repair took 1 hour 19 minutes, and the ECO stage with the repair stage of 62735bb 39 minutes. On the machine of 2026-12-31 the same base stages took much longer: detailed routing 2 hours 16 minutes and the routed repair's first pass 2 hours 34 minutes (runs/twelfth_routed_layout.rst); at these stage times a whole `make signoff` there, with both sign-off runs in turn, would take more than eight hours. The make target exits with an error while any check fails.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, EQY, KLayout, ImageMagick (layout pictures), Python 3 (standard library only), and the sign-off command `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as signed off. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the platform files from `$FLOW_HOME`. Build output goes to `build/`.
