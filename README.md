@@ -74,6 +74,7 @@ Nothing else fails on either revision in the runs named above. Weaknesses that s
 - The ECO stage's repeat in the clean run gave the same DEF, netlist and GDS (but for header dates) as the first run. Its database had the same size, but 12.3 million of its bytes differed, in data that neither DEF nor GDS carries; what they are was not looked into. Detailed routing and the routed repair are shown to repeat at the pinned 14 threads only.
 - The sign-off command's rtl check failed once on the twelfth layout's base, in the second full sign-off run of its first build, on the same netlist, RTL and configuration as that build's first run, which passed it: it matched no register of the final netlist to ref_port's arid, which synthesis merged with last_grant, nor two of the tree stage's clock gate copies, and so failed ref_arid and ten SRAM clock pins. An `--only rtl` run on the same files passed it in 287 s. The cause was not found (runs/twelfth_routed_layout.rst).
 - The SRAM diodes' reach rule is the flow's: a diode on the net within 40 um of the pin in x and in y counts as beside it. A net whose driving cell is at Liberty's fanout limit of 8 gets no new diode. The strict antenna check takes about 35 minutes a revision.
+- The routed repair writes its checkpoint (build/flow/10_repair.odb) after each pass, not only at the stage's end. A make run stopped during a later pass therefore leaves an earlier pass's database, which the next make run takes as the stage's result unless it is removed first.
 - The ECO's make rule reruns when its scripts' file dates are newer than its GDS, not only when their content changes, unlike the base stages' rules; a new checkout therefore makes the ECO again.
 - The clock insertion files of the hand-off views time their ideal-edge table with the constraints' 5 % late derate, although the script's comment says the table is as the timing model has it. The integration notes give those figures divided by 1.05, which agree with the clock tree check within 1 ps at the slow corner.
 - This release's make run was started again after fast-forwards, as above. A `make signoff SIGNOFF_RECORD=--record` of a clean checkout of a326d01 in an empty build folder, with no fast-forward, built the same base: every checkpoint from synthesis to the final database, DEF and netlist is byte for byte the first run's, and the GDS differs only in its header dates (runs/eleventh_routed_layout.rst, Repeat from a clean checkout). That run's sign-off of the base gave SIGNOFF PASS (29 passed) with the same figures as the first run. Its ECO stage built the same ECO layout, and its ECO sign-off had only just started when this README was written.
